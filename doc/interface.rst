@@ -142,7 +142,7 @@ Path B can be enabled only while path A is enabled. When ``CTRL.B_EN`` is set, `
 Settings
 ~~~~~~~~
 
-The frame settings (``H_ACTIVE``, ``V_ACTIVE``, ``LAYER_EN`` and the six address and stride registers) are written into a pending set, and software writes ``COMMIT.GO`` when the set is complete. Path A's read manager takes the pending set when it issues the first request of a frame and ``COMMIT.GO`` is set, and taking it clears the bit. Without ``COMMIT.GO`` the frame repeats the previous frame's settings. The first frame after ``CTRL.A_EN`` is set always takes the pending set. In the same cycle, a second copy of the pending set is loaded for path B. Path B's read manager takes that copy when it issues the first request of the same frame, so path B renders each frame with exactly the settings path A used, and no fault in path A's copy can reach path B. Path A's read manager waits, when needed, until path B has taken the previous frame's copy. Each path's lanes take their read manager's settings when they start the frame.
+The frame settings (``H_ACTIVE``, ``V_ACTIVE``, ``LAYER_EN`` and the six address and stride registers) are written into a pending set, and software writes ``COMMIT.GO`` when the set is complete. Path A's read manager takes the pending set when it issues the first request of a frame and ``COMMIT.GO`` is set, and taking it clears the bit. Without ``COMMIT.GO`` the frame repeats the previous frame's settings. The first frame after ``CTRL.A_EN`` is set always takes the pending set. In the same cycle, a second copy of the pending set is loaded for path B. Path B's read manager takes that copy when it issues the first request of the same frame, so path B renders each frame with exactly the settings path A used, and no fault in path A's copy can reach path B. Path A's read manager never waits for path B. A copy that path B has not taken when path A begins its next frame is replaced by that frame's copy. Each path's lanes take their read manager's settings when they start the frame.
 
 The raster registers (``H_TOTAL``, ``HSYNC``, ``V_TOTAL``, ``VSYNC``) are taken when ``CTRL.A_EN`` is set and are not used while the raster runs. ``TRAIL`` is taken when ``CTRL.B_EN`` is set.
 
@@ -162,9 +162,11 @@ Each read manager issues INCR bursts of 16-byte beats (``arlen`` = beats - 1) wi
 
 A read manager starts a frame's requests only when its lanes have started the previous frame, so a frame period (``H_TOTAL * V_TOTAL`` cycles) shorter than the read latency leaves the first pixels of every frame without data.
 
-A pixel whose FIFO word has not arrived in time is taken as transparent black (base word 0, palette output 0), and sets ``STATUS.A_UNDERFLOW`` or ``B_UNDERFLOW``. The late words are discarded when they arrive, so the next line starts aligned. At 2,880 pixels per line, 1,800 cycles per line and up to 400 cycles of read latency, a path takes 2.0 pixels per cycle from its FIFOs with no underflow.
+A pixel whose FIFO word has not arrived in time is taken as transparent black (base word 0, palette output 0), and sets ``STATUS.A_UNDERFLOW`` or ``B_UNDERFLOW``. The late words are discarded when they arrive, so the next line starts aligned. A stream can owe at most 65,535 late words in path A and 2,047 in path B. A path whose stream owes more resynchronises at once, as described below. At 2,880 pixels per line, 1,800 cycles per line and up to 400 cycles of read latency, a path takes 2.0 pixels per cycle from its FIFOs with no underflow.
 
-Path B's lanes take the settings of the frame that their read manager began last. If port B returns no data for longer than a frame period while path B's read manager is still inside a frame larger than its FIFOs, and path A has meanwhile taken a commit that changes ``V_ACTIVE``, path B renders the next frames with the old setting. The two record sequences then fall out of step, and the checker reports pairing faults until path B is enabled again.
+A path resynchronises when its read manager falls a frame behind its lanes. If the read manager has not begun a frame by the cycle in which its lanes start that frame, or a stream owes more late words than its path can count, the read manager abandons the frame it is fetching, finishes its outstanding bursts and discards their data, and then begins the next frame without waiting for the lanes. The lanes take no FIFO word for the rest of the frame they are in, so the rest of that frame is rendered as transparent black with the underflow bit set. From the second frame start after the port returns data, the path renders correctly again, provided that the frame period is longer than the read latency. Path A's read manager never waits for path B, so a stall on port B never reaches the ``pix_`` pins.
+
+Path B's lanes take the settings of the frame that their read manager began last. After a resynchronisation, path B's read manager begins with the settings of the newest frame that path A has begun and path B has not yet taken. A frame that path B drops is rendered with the settings of the frame before it. If a commit that changes ``V_ACTIVE`` takes effect in that frame, path B writes a different number of records than path A, the two record sequences fall out of step, and the checker reports pairing faults until path B is disabled and enabled again. Path A is not affected.
 
 Disabling path A stops both paths. A disabled path issues no new request, finishes its outstanding bursts and discards their data. ``STATUS.A_IDLE`` and ``B_IDLE`` show when that is done. ``CTRL.A_EN`` written to 1 before ``A_IDLE`` is set is held until it is.
 

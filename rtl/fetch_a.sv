@@ -80,8 +80,21 @@ module fetch_a
   logic       frame_init;
   logic [2:0] layer_idle;
   logic       frame_ready;
+  logic       frame_late;
+  logic       owed_overflow;
+  logic       resync;
+  logic       flushing;
+  logic       dropping;
+  logic       flush;
+  logic       taking;
 
-  assign frame_ready = running && (&layer_idle) && !frame_begin && !frame_init
+  // a frame begun in the same cycle as the lanes start it is late as well, because the
+  // lanes have already taken the previous frame's settings
+  assign frame_late  = lanes_frame_start && (lanes_started || first_frame);
+  assign resync      = running && (frame_late || owed_overflow);
+  assign flush       = !running || flushing;
+  assign taking      = running && !dropping;
+  assign frame_ready = running && (&layer_idle) && !frame_begin && !frame_init && !flushing && !resync
                        && (first_frame || lanes_started) && !frame_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,11 +103,14 @@ module fetch_a
       frame_init    <= 1'b0;
       first_frame   <= 1'b1;
       lanes_started <= 1'b0;
+      flushing      <= 1'b0;
+      dropping      <= 1'b0;
     end else begin
       frame_begin <= frame_ready;
       frame_init  <= frame_begin;
 
-      if (!running) begin
+      // a resynchronised read manager begins its next frame without waiting for the lanes
+      if (!running || resync) begin
         first_frame <= 1'b1;
       end else if (frame_begin) begin
         first_frame <= 1'b0;
@@ -107,6 +123,10 @@ module fetch_a
       end else if (frame_begin) begin
         lanes_started <= 1'b0;
       end
+
+      // outstanding bursts drain as on disable, and the lanes get no word until a frame starts in time
+      flushing <= running && (resync || (flushing && !quiescent));
+      dropping <= running && (resync || (dropping && !lanes_frame_start));
     end
   end
 
@@ -187,7 +207,7 @@ module fetch_a
       if (!rst_n) begin
         state <= LAYER_IDLE;
         size  <= '0;
-      end else if (!running) begin
+      end else if (flush) begin
         state <= LAYER_IDLE;
       end else begin
         case (state)
@@ -329,7 +349,7 @@ module fetch_a
       issue_allowed <= 1'b0;
     end else begin
       arvalid       <= arvalid_next;
-      issue_allowed <= enable && running && !arvalid_next
+      issue_allowed <= enable && running && !resync && !flushing && !arvalid_next
                        && (queue_count + (QUEUE_BITS + 1)'(issue) < (QUEUE_BITS + 1)'(QUEUE_DEPTH));
     end
   end
@@ -436,8 +456,8 @@ module fetch_a
   logic base_push;
   logic index_push;
 
-  assign base_push  = running && beat_valid && !cursor_index;
-  assign index_push = running && beat_valid && cursor_index;
+  assign base_push  = !flush && beat_valid && !cursor_index;
+  assign index_push = !flush && beat_valid && cursor_index;
 
   logic [127:0]              base_slot [BASE_STAGING];
   logic [BASE_SLOT_BITS-1:0] base_slot_write;
@@ -478,7 +498,7 @@ module fetch_a
       base_slot_read  <= '0;
       base_fill       <= '0;
       base_phase      <= 1'b0;
-    end else if (!running) begin
+    end else if (flush) begin
       base_slot_write <= '0;
       base_slot_read  <= '0;
       base_fill       <= '0;
@@ -558,7 +578,7 @@ module fetch_a
       index_slot_read  <= '0;
       index_fill       <= '0;
       index_word_count <= '0;
-    end else if (!running) begin
+    end else if (flush) begin
       index_slot_write <= '0;
       index_slot_read  <= '0;
       index_fill       <= '0;
@@ -623,7 +643,7 @@ module fetch_a
   assign base_leaving     = 2'(base_leaves_1) + 2'(base_leaves_2);
   assign index_leaving    = 2'(index_leaves_1) + 2'(index_leaves_2);
 
-  assign rready_next = !running
+  assign rready_next = flush
                        || ((base_fill_next + (BASE_SLOT_BITS + 1)'(base_need)
                             <= (BASE_SLOT_BITS + 1)'(BASE_STAGING) + (BASE_SLOT_BITS + 1)'(base_leaving))
                         && (index_fill_next + (INDEX_SLOT_BITS + 1)'(index_need)
@@ -651,6 +671,7 @@ module fetch_a
   logic [1:0][31:0] base_data;
   logic [1:0][9:0]  base_count;
   logic [1:0][15:0] base_missed;
+  logic [1:0]       base_owed_wrap;
   logic [1:0][2:0]  base_found;
 
   assign base_stage_word[0] = base_phase ? base_head[95:64] : base_head[31:0];
@@ -661,12 +682,14 @@ module fetch_a
     logic commit_write;
 
     assign empty           = (base_count[lane] == '0);
-    assign base_hit[lane]  = running && base_take[lane] && !empty;
-    assign base_miss[lane] = running && base_take[lane] && empty;
+    assign base_hit[lane]  = taking && base_take[lane] && !empty;
+    assign base_miss[lane] = taking && base_take[lane] && empty;
 
     // a word committed while the lane owes words is a late one and is dropped
     assign base_drop[lane] = (base_missed[lane] != '0) || base_miss[lane];
     assign commit_write    = base_commit && !base_drop[lane];
+
+    assign base_owed_wrap[lane] = base_miss[lane] && (&base_missed[lane]) && !base_commit;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -678,7 +701,7 @@ module fetch_a
         base_missed[lane]    <= '0;
         base_credit[lane]    <= BASE_CAPACITY;
         base_found[lane]     <= '0;
-      end else if (!running) begin
+      end else if (flush) begin
         base_write[lane]     <= 1'b0;
         base_write_ptr[lane] <= '0;
         base_read[lane]      <= 1'b0;
@@ -739,6 +762,7 @@ module fetch_a
   logic [1:0][7:0]  index_read_ptr;
   logic [1:0][8:0]  index_count;
   logic [1:0][15:0] index_missed;
+  logic [1:0]       index_owed_wrap;
   logic             index_write;
   logic [8:0]       index_write_addr;
   logic [31:0]      index_write_data;
@@ -753,12 +777,13 @@ module fetch_a
     logic taken;
 
     assign empty                    = (index_count[half] == '0);
-    assign taken                    = running && index_take && (index_half == half);
+    assign taken                    = taking && index_take && (index_half == half);
     assign index_hit[half]          = taken && !empty;
     assign index_miss[half]         = taken && empty;
     assign index_drop[half]         = (index_missed[half] != '0) || index_miss[half];
     assign index_commit_half[half]  = index_commit && (index_head_half == half);
     assign index_commit_write[half] = index_commit_half[half] && !index_drop[half];
+    assign index_owed_wrap[half]    = index_miss[half] && (&index_missed[half]) && !index_commit_half[half];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -767,7 +792,7 @@ module fetch_a
         index_count[half]     <= '0;
         index_missed[half]    <= '0;
         index_credit[half]    <= INDEX_CAPACITY;
-      end else if (!running) begin
+      end else if (flush) begin
         index_write_ptr[half] <= '0;
         index_read_ptr[half]  <= '0;
         index_count[half]     <= '0;
@@ -791,7 +816,7 @@ module fetch_a
       index_write <= 1'b0;
       index_read  <= 1'b0;
       index_found <= '0;
-    end else if (!running) begin
+    end else if (flush) begin
       index_write <= 1'b0;
       index_read  <= 1'b0;
       index_found <= '0;
@@ -811,6 +836,15 @@ module fetch_a
 
   assign index_word    = index_data;
   assign index_present = index_found[2];
+
+  // a stream that would owe more late words than its counter holds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_overflow <= 1'b0;
+    end else begin
+      owed_overflow <= (|base_owed_wrap) || (|index_owed_wrap);
+    end
+  end
 
   sram_2p_512x32 u_index_fifo (
     .clk          (clk),

@@ -41,7 +41,7 @@ module fetch_b
   localparam int GFX = 1;
   localparam int TT = 2;
 
-  // word positions count every word of a stream since the path was enabled
+  // word positions count every word of a stream since the path was enabled or resynchronised
   localparam int POSITION_BITS = 13;
   // the burst queue depth must be a power of two
   localparam int QUEUE_BITS = $clog2(BURST_QUEUE_DEPTH);
@@ -51,6 +51,9 @@ module fetch_b
   // a request needs room for a full burst: two words per lane for a base beat, four for an index beat
   localparam logic signed [POSITION_BITS-1:0] BASE_CREDIT_LIMIT = POSITION_BITS'(512 - 2 * BASE_BURST_BEATS);
   localparam logic signed [POSITION_BITS-1:0] INDEX_CREDIT_LIMIT = POSITION_BITS'(256 - 4 * INDEX_BURST_BEATS);
+
+  // a stream may owe at most 2,047 late words, far from where the position differences wrap
+  localparam logic signed [POSITION_BITS-1:0] OWED_LIMIT = POSITION_BITS'(-2047);
 
   typedef logic [POSITION_BITS-1:0] position_t;
 
@@ -64,6 +67,12 @@ module fetch_b
   } state_t;
 
   state_t state;
+
+  // a flush drops the frame in fetch and holds the datapath as if disabled
+  logic flushing;
+  logic running;
+
+  assign running = enable && !flushing;
 
   // axi read data input registers
   logic [127:0] beat_data;
@@ -147,40 +156,40 @@ module fetch_b
 
     clock_gate u_issue_gate (
       .clk         (clk),
-      .enable      (!enable || issue_words[s] != '0),
+      .enable      (!running || issue_words[s] != '0),
       .test_enable (scan_en),
       .gated_clk   (issue_clk)
     );
 
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (!enable || read_step[s]),
+      .enable      (!running || read_step[s]),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
 
     clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (!enable || write_step[s] != '0),
+      .enable      (!running || write_step[s] != '0),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
 
     always_ff @(posedge issue_clk or negedge rst_n) begin
       if (!rst_n) issue_count <= '0;
-      else if (!enable) issue_count <= '0;
+      else if (!running) issue_count <= '0;
       else issue_count <= issue_count + POSITION_BITS'(issue_words[s]);
     end
 
     always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) read_count <= '0;
-      else if (!enable) read_count <= '0;
+      else if (!running) read_count <= '0;
       else read_count <= read_count + 1'b1;
     end
 
     always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) write_count <= '0;
-      else if (!enable) write_count <= '0;
+      else if (!running) write_count <= '0;
       else write_count <= write_count + POSITION_BITS'(write_step[s]);
     end
 
@@ -281,7 +290,7 @@ module fetch_b
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) stream_on[s] <= 1'b0;
-      else if (!enable) stream_on[s] <= 1'b0;
+      else if (!running) stream_on[s] <= 1'b0;
       else if (init) stream_on[s] <= cfg.layer_en[s] && !frame_empty;
       else if (launch && frame_last_burst[s]) stream_on[s] <= 1'b0;
     end
@@ -314,6 +323,38 @@ module fetch_b
 
   assign burst_queue_full = burst_queue_count == (QUEUE_BITS + 1)'(BURST_QUEUE_DEPTH);
 
+  // resynchronisation
+  logic frame_behind;
+  logic positions_lost;
+  logic resync;
+  logic dropping;
+
+  always_comb begin
+    positions_lost = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      if ($signed(stored_held[s]) < OWED_LIMIT) positions_lost = 1'b1;
+    end
+  end
+
+  // a frame begun in the cycle of the lanes' frame start is late, since the lanes took the old settings
+  assign frame_behind = lanes_frame_start && lanes_caught_up;
+  assign resync = enable && !dropping && (frame_behind || positions_lost);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) flushing <= 1'b0;
+    else if (!enable) flushing <= 1'b0;
+    else if (resync) flushing <= 1'b1;
+    else if (!arvalid && burst_queue_count == '0) flushing <= 1'b0;
+  end
+
+  // the lanes take nothing until they start a frame that was begun after the flush
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) dropping <= 1'b0;
+    else if (!enable) dropping <= 1'b0;
+    else if (resync) dropping <= 1'b1;
+    else if (lanes_frame_start && !lanes_caught_up && !flushing) dropping <= 1'b0;
+  end
+
   // the stream registers load their frame start values from a copy of the state bit per stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,36 +365,40 @@ module fetch_b
     end else begin
       frame_begin <= 1'b0;
       stream_init <= {3{state == FRAME_BEGIN}};
-      case (state)
-        FRAME_WAIT: begin
-          if (enable && !frame_hold && lanes_caught_up) begin
-            frame_begin <= 1'b1;
-            state <= FRAME_BEGIN;
+      if (resync) begin
+        state <= FRAME_WAIT;
+      end else begin
+        case (state)
+          FRAME_WAIT: begin
+            if (enable && !flushing && !frame_hold && lanes_caught_up) begin
+              frame_begin <= 1'b1;
+              state <= FRAME_BEGIN;
+            end
           end
-        end
-        FRAME_BEGIN: state <= FRAME_INIT;
-        FRAME_INIT: state <= PICK;
-        PICK: begin
-          if (!enable || stream_on == '0) begin
-            state <= FRAME_WAIT;
-          end else if (choice != '0 && !burst_queue_full) begin
-            picked <= choice;
-            state <= LAUNCH;
+          FRAME_BEGIN: state <= FRAME_INIT;
+          FRAME_INIT: state <= PICK;
+          PICK: begin
+            if (!enable || stream_on == '0) begin
+              state <= FRAME_WAIT;
+            end else if (choice != '0 && !burst_queue_full) begin
+              picked <= choice;
+              state <= LAUNCH;
+            end
           end
-        end
-        LAUNCH: state <= ACCEPT_WAIT;
-        ACCEPT_WAIT: begin
-          if (!arvalid) state <= PICK;
-        end
-        default: state <= FRAME_WAIT;
-      endcase
+          LAUNCH: state <= ACCEPT_WAIT;
+          ACCEPT_WAIT: begin
+            if (!arvalid) state <= PICK;
+          end
+          default: state <= FRAME_WAIT;
+        endcase
+      end
     end
   end
 
-  // the first frame after enable does not wait for the lanes
+  // the first frame after enable or a flush does not wait for the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) lanes_caught_up <= 1'b1;
-    else if (!enable) lanes_caught_up <= 1'b1;
+    else if (!enable || flushing) lanes_caught_up <= 1'b1;
     else if (frame_begin) lanes_caught_up <= 1'b0;
     else if (lanes_frame_start) lanes_caught_up <= 1'b1;
   end
@@ -440,7 +485,7 @@ module fetch_b
   logic                   stage_load_base;
   logic                   stage_load_index;
 
-  assign stage_load = enable && beat_valid;
+  assign stage_load = running && beat_valid;
   assign stage_load_base = stage_load && head_stream == 2'(BASE);
   assign stage_load_index = stage_load && head_stream != 2'(BASE);
 
@@ -539,7 +584,7 @@ module fetch_b
       index_order_out <= '0;
       index_order_count <= '0;
       index_phase <= 2'd0;
-    end else if (!enable) begin
+    end else if (!running) begin
       slot_busy <= '0;
       stage_count <= '0;
       base_order_in <= '0;
@@ -586,7 +631,7 @@ module fetch_b
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) base_write_enable <= 1'b0;
-    else base_write_enable <= enable && base_order_count != '0 && !base_beat_stale;
+    else base_write_enable <= running && base_order_count != '0 && !base_beat_stale;
   end
 
   // index fifo writes, four words for every beat
@@ -606,13 +651,13 @@ module fetch_b
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) index_write_enable <= 1'b0;
-    else index_write_enable <= enable && index_order_count != '0 && !index_beat_stale;
+    else index_write_enable <= running && index_order_count != '0 && !index_beat_stale;
   end
 
   // ready only with room for the beat that may still arrive and one more
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) rready <= 1'b0;
-    else rready <= !enable || (COUNT_BITS + 1)'(stage_count_next) + rready < (COUNT_BITS + 1)'(STAGE_BEATS);
+    else rready <= !running || (COUNT_BITS + 1)'(stage_count_next) + rready < (COUNT_BITS + 1)'(STAGE_BEATS);
   end
 
   // fifo read side
@@ -622,9 +667,9 @@ module fetch_b
   assign base_available = $signed(stored[BASE]) > 0;
   assign index_available = index_half ? $signed(stored[TT]) > 0 : $signed(stored[GFX]) > 0;
 
-  assign read_step[BASE] = base_take[0];
-  assign read_step[GFX] = index_take && !index_half;
-  assign read_step[TT] = index_take && index_half;
+  assign read_step[BASE] = base_take[0] && !dropping;
+  assign read_step[GFX] = index_take && !index_half && !dropping;
+  assign read_step[TT] = index_take && index_half && !dropping;
 
   logic             base_read_enable;
   logic [8:0]       base_read_addr;
@@ -653,8 +698,8 @@ module fetch_b
     end else begin
       base_read_enable <= base_take[0];
       index_read_enable <= index_take;
-      base_hit <= {base_hit[1:0], base_take[0] && base_available};
-      index_hit <= {index_hit[1:0], index_take && index_available};
+      base_hit <= {base_hit[1:0], read_step[BASE] && base_available};
+      index_hit <= {index_hit[1:0], index_take && !dropping && index_available};
     end
   end
 
@@ -706,5 +751,6 @@ module fetch_b
   assert property (@(posedge clk) !(beat_valid && burst_queue_count == '0));
   assert property (@(posedge clk) !(burst_queue_push && burst_queue_full));
   assert property (@(posedge clk) !(stage_load && stage_count == COUNT_BITS'(STAGE_BEATS)));
+  assert property (@(posedge clk) !(flushing && frame_begin));
 
 endmodule

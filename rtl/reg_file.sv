@@ -408,7 +408,8 @@ module reg_file #(
     end
   end
 
-  assign a_frame_hold = b_enable && snapshot_new;
+  // path a never waits for path b, so a stall on port b stays off the pins
+  assign a_frame_hold = 1'b0;
   assign b_frame_hold = !snapshot_new;
 
   // raster settings

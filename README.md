@@ -42,10 +42,13 @@ Open:
 
 ## Known problems
 
-These were found by bench probes and by the unit authors, and are not fixed.
+These were found by bench probes, unit benches and reasoning, and are not fixed.
 
-- After port B stalls for longer than a frame, path A's read manager stays one frame behind its lanes and path A underflows at the start of every later frame, until `CTRL.A_EN` is cleared and set again. A read manager may begin a frame only after its lanes have started the previous one, and one flag records that, so a frame start that passed while the read manager was held is never made up. Path A is held there because it waits for path B to take the previous frame's settings, so a stalled path B reaches path A's output. The bench's `axi` run restarts both paths after such a stall instead of checking the recovery.
-- Path A's underflow discard counters are 16 bits wide, so a stall that replaces more than 65,535 words of one FIFO loses alignment. Path B's read side tracks positions with 12 bits, so it holds alignment up to a lead of 4,095 words.
+- A frame that path B drops after a long stall on port B is rendered with the previous frame's settings. If a commit that changes `V_ACTIVE` takes effect in that frame, the two record sequences fall out of step, and the checker reports pairing faults until path B is disabled and enabled again (specified in `doc/interface.rst`, Fetch, and checked by the bench's `axi` run).
+- After a resynchronisation, path B begins with the newest settings that path A has taken and path B has not. A unit bench of path B with path A beginning its frames late rendered frames with the previous frame's settings, which shows only when settings change from frame to frame.
+- A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
+- A long stall inside one frame that stays under the late-word limit can leave the read manager still fetching at the next frame start, which then drops that whole frame.
+- The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the paths' own unit benches, which are not committed. The project bench does not reach them.
 - The watchdog for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench.
 
 ## Building and testing
