@@ -50,6 +50,8 @@ export PDN_TCL = $(BLOCK_FLOW_DIR)/pdn.tcl
 # die size, derived in die.tcl
 export CORE_UTILIZATION_TARGET = 46
 export CORE_ASPECT_TARGET = 1.5
+# fixed at RTL freeze from the derivation on the freeze synthesis (45.9% with macros)
+export CORE_SIZE = 2830.08 1890.00
 # no core ring, so the margin only keeps cells clear of the pins
 export CORE_MARGIN = 10
 # the band under the queues carries the pixel output to its window on the east edge
@@ -102,6 +104,13 @@ export CLOCK_TAP_TOLERANCE = 0.045
 export CLOCK_TAP_REACH = 400
 export CLOCK_SRAM_LEAD = 0.35
 export CLOCK_SRAM_BUFFER = sg13g2_buf_8
+# The SRAM taps look further for an early net than the gates, since the tree near the east
+# FIFOs branches only late. The longer wire loads the chosen net a little.
+export CLOCK_SRAM_REACH = 800
+# a tap still outside the tolerance after its rounds is resized once
+export CLOCK_SRAM_ROUNDS = 8
+export CLOCK_SRAM_BUFFER_FAST = sg13g2_buf_16
+export CLOCK_SRAM_BUFFER_SLOW = sg13g2_buf_4
 # a little hold margin, so that extraction at sign-off finds no misses
 export HOLD_SLACK_MARGIN = 0.05
 

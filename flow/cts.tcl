@@ -68,10 +68,10 @@ proc tree_below { root } {
   return [list $nets $sinks]
 }
 
-# Tree nets whose load nearest to x y lies within reach and has room for more pins, best
-# first. With none in reach, the nearest net with room is the only choice.
-proc rank_nets { nets x y extra target reach } {
-  set ranked {}
+# Tree nets with room for more pins whose load nearest to x y lies within reach, each with
+# the arrival at that load. With none in reach, the nearest net with room is the only choice.
+proc tap_candidates { nets x y extra reach } {
+  set found {}
   set closest ""
   foreach entry $nets {
     lassign $entry net pin_count loads
@@ -87,14 +87,24 @@ proc rank_nets { nets x y extra target reach } {
       }
     }
     if { [lindex $nearest 0] <= $reach } {
-      lappend ranked [list [expr {abs([lindex $nearest 1] - $target)}] $net]
+      lappend found [list $net [lindex $nearest 1]]
     }
     if { $closest eq "" || [lindex $nearest 0] < [lindex $closest 0] } {
-      set closest [list [lindex $nearest 0] $net]
+      set closest [list [lindex $nearest 0] $net [lindex $nearest 1]]
     }
   }
-  if { $ranked eq {} && $closest ne "" } {
-    return [list [list 0 [lindex $closest 1]]]
+  if { $found eq {} && $closest ne "" } {
+    return [list [lrange $closest 1 2]]
+  }
+  return $found
+}
+
+# the same nets, best arrival first
+proc rank_nets { nets x y extra target reach } {
+  set ranked {}
+  foreach candidate [tap_candidates $nets $x $y $extra $reach] {
+    lassign $candidate net arrival
+    lappend ranked [list [expr {abs($arrival - $target)}] $net]
   }
   return [lsort -real -index 0 $ranked]
 }
@@ -204,6 +214,7 @@ settle $moves $tolerance "clock gate"
 # the clock slew.
 lassign [tree_below $tap] tree_nets
 set lead $::env(CLOCK_SRAM_LEAD)
+set sram_reach [expr {round($::env(CLOCK_SRAM_REACH) * 1000)}]
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set sram_pins {}
@@ -265,13 +276,95 @@ dict for {inst pin_names} $sram_pins {
     hang $buffer A $tap
     continue
   }
-  # the buffer's own delay is taken as 0.1 ns here, and settle measures the real one
   set target [expr {[mean $arrivals] - $lead}]
-  set ranked [rank_nets $tree_nets $x $y 1 [expr {$target - 0.1}] $reach]
-  dict set moves $buffer [list A $target $ranked [$inst findITerm [lindex $pin_names 0]]]
+  dict set moves $buffer [list $target [tap_candidates $tree_nets $x $y 1 $sram_reach] \
+    [$inst findITerm [lindex $pin_names 0]]]
 }
 global_connect
-settle $moves $tolerance "sram tap"
+
+# Each round hangs every open buffer on the untried net whose nearest load, plus the delay
+# that the buffer added in its last round, comes closest to the target. The buffer's delay
+# depends on the macro's pin load and the wire, so it is measured rather than estimated.
+set penalty {}
+set tried {}
+set best {}
+set open [dict keys $moves]
+set exhausted {}
+for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr round } {
+  set hung {}
+  foreach buffer $open {
+    lassign [dict get $moves $buffer] target candidates
+    set added [expr {[dict exists $penalty $buffer] ? [dict get $penalty $buffer] : 0.2}]
+    set choice ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      if { [dict exists $tried $buffer] && [lsearch -exact [dict get $tried $buffer] $net] >= 0 } {
+        continue
+      }
+      set error [expr {abs($arrival + $added - $target)}]
+      if { $choice eq "" || $error < [lindex $choice 0] } {
+        set choice [list $error $net $arrival]
+      }
+    }
+    if { $choice eq "" } {
+      lappend exhausted $buffer
+      continue
+    }
+    lappend hung $buffer
+    hang $buffer A [lindex $choice 1]
+    dict lappend tried $buffer [lindex $choice 1]
+    dict set current $buffer [lrange $choice 1 2]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set missed {}
+  foreach buffer $hung {
+    lassign [dict get $moves $buffer] target candidates probe
+    lassign [dict get $current $buffer] net load_arrival
+    set arrival [arrival_at [iterm_pin $probe]]
+    set error [expr {abs($arrival - $target)}]
+    dict set penalty $buffer [expr {$arrival - $load_arrival}]
+    if { ![dict exists $best $buffer] || $error < [lindex [dict get $best $buffer] 0] } {
+      dict set best $buffer [list $error $net]
+    }
+    if { $error > $tolerance } {
+      lappend missed $buffer
+    }
+    puts [format "sram tap %s, round %d: %.3f ns for %.3f" [$buffer getName] $round $arrival $target]
+  }
+  set open $missed
+}
+set open [concat $open $exhausted]
+foreach buffer $open {
+  hang $buffer A [lindex [dict get $best $buffer] 1]
+}
+
+# A buffer still outside the tolerance is resized once, up when late and down when early.
+set resized 0
+if { $open ne {} } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach buffer $open {
+    lassign [dict get $moves $buffer] target candidates probe
+    set arrival [arrival_at [iterm_pin $probe]]
+    set size [expr {$arrival > $target ? $::env(CLOCK_SRAM_BUFFER_FAST) : $::env(CLOCK_SRAM_BUFFER_SLOW)}]
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    dict set resized_from $buffer $arrival
+    incr resized
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach buffer $open {
+    lassign [dict get $moves $buffer] target candidates probe
+    set arrival [arrival_at [iterm_pin $probe]]
+    set before [dict get $resized_from $buffer]
+    if { abs($arrival - $target) > abs($before - $target) } {
+      $buffer swapMaster $buffer_master
+    }
+    puts [format "sram tap %s, resized: %.3f ns for %.3f, was %.3f" [$buffer getName] $arrival $target $before]
+  }
+}
+utl::info FLW 957 "sram taps: [llength $open] of [dict size $moves] left outside the tolerance after $round rounds, $resized resized"
 
 # constraints again, so that port delays count from the built tree
 set ::clock_tree_built 1

@@ -47,6 +47,15 @@ if { $core_height < $column_height } {
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# The outline is fixed from the freeze on. The derivation above stays as a check.
+if { [info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne "" } {
+  lassign $::env(CORE_SIZE) fixed_width fixed_height
+  puts [format "die: derived core %.1f x %.1f um, fixed core %.1f x %.1f um" \
+    $core_width $core_height $fixed_width $fixed_height]
+  set core_width $fixed_width
+  set core_height $fixed_height
+}
+
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -55,5 +64,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "die: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "die: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -86,3 +86,20 @@ flow-picture:
 flow-layout-picture:
 	PICTURE_GDS=$(FLOW_RESULTS)/6_final.gds PICTURE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  PICTURE_FILE=$(FLOW_WORK)/6_final.png klayout -zz -r $(FLOW_ROOT)/flow/layout_picture.py
+
+# Hand-off views. Each timing view comes from a session with its corner alone, since with
+# several corners loaded the fast view took the slow corner's clock-to-output.
+FLOW_VIEWS = $(FLOW_ROOT)/build/views
+FLOW_VIEW_CORNERS = slow typ fast
+.PHONY: views
+views: final
+	@mkdir -p $(FLOW_VIEWS)
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
+	  cp $(FLOW_RESULTS)/scanout_lockstep_$$corner.lib $(FLOW_VIEWS)/ || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/scanout_lockstep.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
+	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(FLOW_ROOT)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=view_sdc \
+	  VIEW_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEW_SDC_OUT=$(FLOW_VIEWS)/scanout_lockstep.sdc
+	ls -l $(FLOW_VIEWS)
