@@ -105,16 +105,24 @@ export CLOCK_TAP_REACH = 400
 export CLOCK_SRAM_LEAD = 0.35
 export CLOCK_SRAM_BUFFER = sg13g2_buf_8
 # The SRAM taps look further for an early net than the gates, since the tree near the east
-# FIFOs branches only late. The longer wire loads the chosen net a little.
-export CLOCK_SRAM_REACH = 800
+# FIFOs branches only late. At 800 um the tap wires added to the crowding at the mouths of
+# path B's palette channels (run r04).
+export CLOCK_SRAM_REACH = 600
 # a tap still outside the tolerance after its rounds is resized once
 export CLOCK_SRAM_ROUNDS = 8
 export CLOCK_SRAM_BUFFER_FAST = sg13g2_buf_16
 export CLOCK_SRAM_BUFFER_SLOW = sg13g2_buf_4
-# a little hold margin, so that extraction at sign-off finds no misses
-export HOLD_SLACK_MARGIN = 0.05
+# Margins for extraction at sign-off. With 0.05 ns of hold margin and none for setup, the
+# routed trial of r03 missed hold by up to 0.063 ns at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
+# Repair at global route keeps 30% from the slew and capacitance limits. Without it the routed
+# trial of r03 had 104 slew and 40 capacitance misses at the slow corner, the worst at SRAM
+# pins whose wires the detailed router took round a macro.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 # diodes at the SRAM pins, then per-layer reserves for the router only, once placement is done
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/pre_global_route.tcl
 export SRAM_DIODE_CELL = sg13g2_antennanp

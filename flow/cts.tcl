@@ -109,6 +109,18 @@ proc rank_nets { nets x y extra target reach } {
   return [lsort -real -index 0 $ranked]
 }
 
+# The kit's fanout limit of 8 holds on clock nets too. Loads are counted as they stand, since
+# several moves of one round can pick the same net.
+proc has_room { net inst } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [$iterm getInst] ne $inst } {
+      incr loads
+    }
+  }
+  return [expr {$loads < 8}]
+}
+
 proc hang { inst pin_names net } {
   foreach pin_name $pin_names {
     set iterm [$inst findITerm $pin_name]
@@ -129,7 +141,13 @@ proc settle { moves tolerance label } {
   while { $open ne {} && $round < 4 } {
     foreach inst $open {
       lassign [dict get $moves $inst] pin_names target ranked
-      set net [lindex $ranked [expr {min($round, [llength $ranked] - 1)}] 1]
+      set net [[$inst findITerm [lindex $pin_names 0]] getNet]
+      for { set index [expr {min($round, [llength $ranked] - 1)}] } { $index < [llength $ranked] } { incr index } {
+        if { [has_room [lindex $ranked $index 1] $inst] } {
+          set net [lindex $ranked $index 1]
+          break
+        }
+      }
       hang $inst $pin_names $net
       dict set current $inst $net
     }
@@ -152,7 +170,10 @@ proc settle { moves tolerance label } {
     incr round
   }
   foreach inst $open {
-    hang $inst [lindex [dict get $moves $inst] 0] [lindex [dict get $best $inst] 1]
+    set net [lindex [dict get $best $inst] 1]
+    if { [has_room $net $inst] } {
+      hang $inst [lindex [dict get $moves $inst] 0] $net
+    }
   }
   if { $open ne {} } {
     estimate_parasitics -placement
@@ -160,6 +181,61 @@ proc settle { moves tolerance label } {
     utl::warn FLW 955 "[llength $open] $label moves keep their nearest choice outside the tolerance"
   }
 }
+
+# fanout
+# The builder gives the roots of the gated trees up to 32 buffers. The loads of each such net
+# are split by place into groups of at most 8, each behind a buffer of the driver's kind, so
+# every branch of that tree gains the same stage.
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads [list $iterm {*}[centre $iterm]]
+    }
+  }
+  if { $driver eq "" || [llength $loads] <= 8 } {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if { ![string match sg13g2_buf_* [$master getName]] } {
+    continue
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
+  set by_x [lsort -integer -index 1 $loads]
+  for { set first 0 } { $first < [llength $by_x] } { incr first $per_column } {
+    set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
+    set size [expr {int(ceil([llength $column] / ceil([llength $column] / 8.0)))}]
+    for { set start 0 } { $start < [llength $column] } { incr start $size } {
+      set group [lrange $column $start [expr {$start + $size - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master clock_split_$split]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clock_split_net_$split]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr split
+    }
+  }
+}
+global_connect
+utl::info FLW 958 "clock nets over the fanout limit: $split buffers added"
 
 set tolerance $::env(CLOCK_TAP_TOLERANCE)
 set reach [expr {round($::env(CLOCK_TAP_REACH) * 1000)}]
@@ -301,6 +377,9 @@ for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr
       if { [dict exists $tried $buffer] && [lsearch -exact [dict get $tried $buffer] $net] >= 0 } {
         continue
       }
+      if { ![has_room $net $buffer] } {
+        continue
+      }
       set error [expr {abs($arrival + $added - $target)}]
       if { $choice eq "" || $error < [lindex $choice 0] } {
         set choice [list $error $net $arrival]
@@ -336,7 +415,10 @@ for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr
 }
 set open [concat $open $exhausted]
 foreach buffer $open {
-  hang $buffer A [lindex [dict get $best $buffer] 1]
+  set net [lindex [dict get $best $buffer] 1]
+  if { [has_room $net $buffer] } {
+    hang $buffer A $net
+  }
 }
 
 # A buffer still outside the tolerance is resized once, up when late and down when early.

@@ -12,6 +12,6 @@ view.zoom_fit()
 
 layout = view.cellview(index).layout()
 box = layout.top_cell().bbox()
-width = 2400
+width = int(os.environ.get("PICTURE_WIDTH", "1600"))
 height = int(width * box.height() / box.width())
 view.save_image(os.environ["PICTURE_FILE"], width, height)

@@ -27,7 +27,8 @@ if [ ! -f "$final" ]; then
 fi
 
 # an OPEN verdict exits 0 with its misses in signoff/pending, a FAIL exits 1
-step signoff signoff run signoff/scanout_lockstep.toml -j ${SIGNOFF_CORES:-6} --out build/signoff/full
+# SIGNOFF_ARGS passes options such as --record
+step signoff signoff run signoff/scanout_lockstep.toml -j ${SIGNOFF_CORES:-6} ${SIGNOFF_ARGS:-} --out build/signoff/full
 step clock env CLOCK_ODB=$final openroad -no_init -exit scripts/clock_report.tcl
 step scan-shift python3 scripts/scan_shift/run.py --odb $final
 step reset-x python3 scripts/reset_x/run.py

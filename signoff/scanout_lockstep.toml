@@ -64,6 +64,23 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# netlist exceptions
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch between the clk_core flops and the clk_reg tail of scan chain 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_a_araddr[0]", "axi_a_araddr[1]", "axi_a_araddr[2]", "axi_a_araddr[3]", "axi_a_arlen[4]", "axi_a_arlen[5]", "axi_a_arlen[6]", "axi_a_arlen[7]",
+  "axi_b_araddr[0]", "axi_b_araddr[1]", "axi_b_araddr[2]", "axi_b_araddr[3]", "axi_b_arlen[3]", "axi_b_arlen[4]", "axi_b_arlen[5]", "axi_b_arlen[6]", "axi_b_arlen[7]"]
+reason = "bursts are 16-byte aligned and at most 16 beats on port A and 8 on port B, so these address and length bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_a_rlast"]
+reason = "path A counts the beats of each burst itself, so RLAST is not needed"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
