@@ -33,8 +33,8 @@ First review
    * - DR-4
      - A FIFO underflow shifted the lane's pixels for every later line, because late words were used as the next pixels.
      - high
-     - The FIFO counts the words it replaced with transparent black, discards that many on arrival and returns their credits.
-     - ``axi`` (latency spikes on both ports, aligned lines afterwards)
+     - The FIFO counts the words it replaced with transparent black, discards that many on arrival and returns their credits. A stall longer than a frame, or one that owes more words than the path can count, resynchronises the path at a frame start (added after a bench probe showed a path that stayed a frame behind).
+     - ``axi`` (latency spikes on both ports with aligned lines afterwards, and stalls of more than two frames on each port with recovery from the second frame start after)
    * - DR-5
      - The read managers run up to 1,024 pixels ahead of the lanes, so a buffer flip in the pending set took effect partway into line 0, or a frame late on short frames.
      - high

@@ -63,4 +63,24 @@ The block's supply pins are its TopMetal1 stripes. The chip's TopMetal2 grid lan
 Hand-off views
 --------------
 
-For each revision (base and the two late changes) the hand-off is the GDS, the LEF abstract, Liberty timing models per corner, the netlist, SPEF, SDC and the pin order. The Makefile does not build these views yet, and the README lists them as open.
+For each revision (base and the two late changes) the hand-off is the GDS, the LEF abstract, Liberty timing models per corner, the netlist, SPEF, SDC and the pin order. ``make views`` builds them from the finished database into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``6_final.gds``
+     - the layout, with the SRAM macros' own layouts merged
+   * - ``scanout_lockstep.lef``
+     - the abstract with its pins and blockages
+   * - ``scanout_lockstep_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, each written in a session with its corner alone
+   * - ``6_final.v``
+     - the netlist, with scan inserted
+   * - ``6_final.spef``
+     - the flow's extraction at the nominal corner
+   * - ``scanout_lockstep.sdc``
+     - the functional constraints, written out with their sourced parts
+
+The timing models were written from the flow's constraints, which give ``clk_core`` and ``clk_reg`` a driving cell, so their arcs include that cell's delay. The chip's own constraints should drive the clock pins from the real source. The views of run r05 were built, but no chip-level timing has been run on them.

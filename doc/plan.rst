@@ -184,7 +184,7 @@ Every flip-flop is replaced by its scan twin, and eight chains are stitched by l
 Floorplan
 ---------
 
-The outline is 1.5:1 and sized for 46% starting utilisation, counting macros, from the area of the first synthesis.
+The outline is 1.5:1 and sized for 46% starting utilisation, counting macros, from the area of the synthesis at RTL freeze. It is fixed from then on.
 
 Path A lies in the west half and path B in the east half, mirrored, because their AXI ports are on those halves of the north edge. Keeping the two paths apart also keeps a local defect from corrupting both. Each path's macros form a column against its outer edge, from north to south: base FIFO lane 0, base FIFO lane 1, index FIFO, the four palettes and, at the south edge, the signature queue. SRAM pins are all on the macro's lower edge, so the FIFOs and palettes stand upright with their pins facing the channel below them, and the queues are flipped to face north. The channel rows hold each macro's input and capture registers, its hold buffers and its tie cells. Soft blockages keep the channel mouths from filling with other logic.
 
@@ -269,7 +269,9 @@ The first synthesis of the full RTL with three layers (run r01) gave 49,974 cell
 Outline
 ~~~~~~~
 
-The core is the synthesised area including macros divided by 0.46, at 1.5:1, and never lower than the macro column needs. The column is 1,253 um of macros, six 50 um channels, one shared channel of 1.5 times that between the last palette and the queue, a 160 um band under the queues for the pixel output, and a row of snapping per channel. In run r01 this gives a core of 2,827.7 x 1,882.4 um and a die of 2,848.2 x 1,906.2 um with a 10 um margin. The column sets the height, so the core is slightly larger than the 46% area rule alone gives. Utilisation at the floorplan is 46.1% of the synthesised area and 50.3% once every flop is a scan flop, and about 51% after placement.
+The core is the synthesised area including macros divided by 0.46, at 1.5:1, and never lower than the macro column needs. The column is 1,253 um of macros, six 50 um channels, one shared channel of 1.5 times that between the last palette and the queue, a 160 um band under the queues for the pixel output, and a row of snapping per channel.
+
+At RTL freeze (commit 06bd796, run r04) synthesis gives 969,588 um2 of cells and 1,486,170 um2 of macros. Divided by 0.46 this is 5,338,600 um2, or 2,829.9 x 1,886.6 um at 1.5:1, which is taller than the macro column needs, so the area rule sets the outline. Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 2,830.08 x 1,890.00 um (500 rows, 1.497:1), and the die is 2,850.08 x 1,910.00 um with a 10 um margin. Utilisation at the floorplan is 45.9% of the synthesised area, because of the rounding. The outline is fixed at these figures (``CORE_SIZE`` in ``flow/config.mk``), and ``flow/die.tcl`` still derives it and prints both. Run r01, on the RTL before freeze, had a core of 2,828.2 x 1,886.2 um.
 
 Scan chains
 ~~~~~~~~~~~

@@ -47,4 +47,35 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 89 hold buffers at global route
      - :doc:`r03_clock_trunk`
 
-The sign-off tool's own figures are recorded in ``runs/signoff.csv`` once a full run has been made.
+   * - r03, routed later
+     - 8bdf002 (flow stages run by hand on r03's global route)
+     - GDS, sign-off without the RTL checks and with DRC stopped
+     - met
+     - 0
+     - -0.063 (sign-off)
+     - 0
+     - 0 router violations, DRC stopped unfinished
+     - 104 slew, 40 capacitance and 15 fanout misses at the slow corner
+     - :doc:`r03_clock_trunk` (last section)
+   * - r04
+     - 06bd796 (RTL), b7e5cd4 (flow)
+     - global route, stopped with overflow
+     - +0.708 after the tree
+     - 0
+     - +0.041 after the tree
+     - 91
+     - not routed
+     - die 2,850.08 x 1,910.00 um, fixed
+     - :doc:`r05_freeze`
+   * - r05
+     - 06bd796 (RTL), 822a47d (flow)
+     - GDS, full sign-off
+     - met at every corner (sign-off)
+     - 0
+     - -0.019 at the fast corner (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC in the record
+     - 78,696 instances, 55% utilisation
+     - :doc:`r05_freeze`
+
+The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -2,43 +2,49 @@
 
 A dual-path display scanout lockstep checker for a 130 nm automotive instrument-cluster display controller, in IHP SG13G2. It scans out one 2880 x 1080, 60 Hz panel at two pixels per 118.8 MHz core cycle. Path A fetches a base layer and two indexed layers over AXI, blends them and drives the panel. Path B, a second fetch-and-blend path of different design, renders every line again 1 to 8 lines later. Both reduce each line to CRC-32 signatures, and the checker logs the layer, lane and line of the first mismatch on the fault outputs. The block is flat, with 16 SRAM macros.
 
-![placed trial, run r01](runs/pictures/r01_placed.png)
+![routed layout, run r05](runs/pictures/r05_final.png)
 
-The placed trial of run r01 (commit d7e26e8): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue. The design is **not signed off**: no routed database exists yet, and `signoff` has not been run in full. The run records are in `runs/`.
+The routed layout of run r05 (commit 822a47d, RTL frozen at 06bd796): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue, with the clock trunk along the south band. The design is **not signed off**. The full `signoff` run on r05 found misses in hold at the fast corner, SRAM output capacitance, one SRAM input slew and the pixel port clock spread, listed with their figures in `signoff/pending` and below. The run records are in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at commit 06bd796. The outline is fixed from its synthesis: a core of 2,830.08 x 1,890.00 um and a die of 2,850.08 x 1,910.00 um (`CORE_SIZE` in `flow/config.mk`, derivation in `doc/plan.rst`). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
+Figures from run r05 (commit 822a47d) unless stated. Sign-off figures come from `signoff run` in full on r05's database (`build/signoff/full`), flow figures from the flow's own reports.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner | 8.417 ns | setup WNS +0.820 ns, TNS 0 (placed, ideal clocks) | r01, d7e26e8 |
-| Setup after the tree, slow corner | 8.417 ns | WNS +0.01 ns, TNS 0 at global route (flow estimate) | r03, 8bdf002 |
-| Hold, slow and fast corners | 0 | no violation at global route (flow estimate) | r03, 8bdf002 |
-| Clock insertion delay | 3.0 ns | 2.324 ns at the slow corner (trunk tree, placement parasitics) | r03, 8bdf002 |
-| Clock skew | 0.6 ns | 0.410 ns at the slow corner (trunk tree, placement parasitics) | r03, 8bdf002 |
-| SRAM clock lead (DR-8) | 0.3 to 0.4 ns | 0.13 to 0.43 ns, most FIFOs under 0.3 | r03, 8bdf002 |
-| Throughput, 2880 pixels, 400 cycles of read latency | 2.0 pixels per cycle | 2.000 (`FIGURE pixels_per_cycle`) | bench `workload`, e9298d6 |
-| Check latency | 20 cycles | 14 cycles (`FIGURE check_latency_cycles`) | bench `inject`, e9298d6 |
-| Starting utilisation | 46% | 46.1% of the synthesised area, 50.3% after scan replacement | r01, d7e26e8 |
-| Outline | 1.5:1, fixed at RTL freeze | die 2,848.2 x 1,906.2 um, core 1.502:1 (not frozen) | r01, d7e26e8 |
-| Cells | about 31,000 | 49,974 at synthesis, buffers and ties aside (`LAYERS` = 3) | r01, d7e26e8 |
-| Scan | 8 chains within 10% | 8 chains of 1,430 or 1,431 flops | r01, d7e26e8 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow, checked on the placed design | r01, d7e26e8 |
-| Port budgets, slew, capacitance, fanout | locked limits | constraints checked by `signoff run --early`, not timed | CI |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.9% of branches | `signoff --only coverage`, e9298d6 |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Setup, slow corner, `func` and `shift` | 0 | met at every corner | sign-off, r05 |
+| Hold, every corner | 0 | -0.019 ns at the fast corner, 6 endpoints (`u_fetch_a` staging into `base_write_data`) | sign-off, r05 |
+| Clock insertion delay | 3.0 ns | 2.689 ns at the slow corner (routed, flow extraction) | `scripts/clock_report.tcl`, r05 |
+| Clock skew | 0.6 ns | 0.819 ns at the slow corner, 0.621 typical, 0.511 fast (routed, flow extraction); 0.656 at the slow corner after the tree | `scripts/clock_report.tcl`, r05 |
+| Port registers about their mean | 0.5 ns | 0.557 ns for `pix_data[1]`, 10 of 411 port registers over, slow corner | sign-off `clocks`, r05 |
+| SRAM clock lead (DR-8) | 0.3 to 0.4 ns | 6 of 22 pins inside, the others from -0.113 ns (path B's base FIFO 0 trails) to 0.509 ns (routed, flow extraction) | `scripts/clock_report.tcl`, r05 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 1 SRAM input over its 0.595 ns slew limit; 23 pins over capacitance at the slow corner (SRAM outputs over 64 fF, flops over 300 fF); fanout met | sign-off `electrical`, r05 |
+| Throughput, 2880 pixels, 400 cycles of read latency | 2.0 pixels per cycle | 2.000 (`FIGURE pixels_per_cycle`) | bench `workload`, 06bd796 |
+| Check latency | 20 cycles | 14 cycles (`FIGURE check_latency_cycles`) | bench `inject`, 06bd796 |
+| Starting utilisation | 46% | 45.9% of the synthesised area with macros, 51% after placement, 55% routed | r05 |
+| Outline | 1.5:1, fixed at RTL freeze | die 2,850.08 x 1,910.00 um, core 1.497:1, fixed | 06bd796 |
+| Cells | about 31,000 | 54,023 at synthesis; 78,696 placed instances, 4,336 of them antenna diodes, fill aside | r05 |
+| Scan | 8 chains within 10% | 8 chains of 1,431 or 1,432 flops, shifted through on the routed netlist | r05, `make scan-shift` |
+| Static IR drop | 2% per rail | 0.14% on VDD, 0.18% on VSS at the assumed 150 um TopMetal2 straps | sign-off `ir`, r05 |
+| Antennas | none | none | sign-off `antenna`, r05 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, 06bd796 |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20 | sign-off `mutants`, 06bd796 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the full-size RTL, the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing, constraints for both modes, and the flow through placement with scan stitched, all in CI.
+Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages, scan stitched and shifted on the routed netlist, the clock trunk and SRAM taps, the power grid with IR drop within its limit, the fixed outline, the hand-off views (`make views`), and the full `signoff` run on the frozen RTL (r05, recorded in `runs/signoff.csv`).
 
 Open:
-- the clock tree meets insertion and skew on placement parasitics (r03), but most SRAM clocks lead their registers by less than the planned 0.3 ns;
-- detailed routing, GDS, the full `signoff` run (`make signoff`), IR drop, DRC and LVS;
-- the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built by the Makefile yet;
-- the RTL freeze and the fixed outline;
-- the two late changes (ECOs);
-- the cell count is 1.6 times the plan's estimate.
+- hold at the fast corner (6 endpoints, -0.019 ns), SRAM output capacitance and one SRAM input slew on r05 (in `signoff/pending`);
+- the pixel port registers' clock spread (0.557 ns against 0.5 ns) and the clock skew after routing (0.819 ns against the plan's 0.6 ns at the slow corner), both from the pixel registers at the east edge and the clock gates that the tap hook could not balance under the fanout limit;
+- SRAM clock leads outside the planned window for 16 of 22 pins after routing;
+- the DRC verdict of r05's sign-off run, and with it the run's verdict and its line in `runs/signoff.csv`;
+- the cell count is 1.7 times the plan's estimate of about 31,000;
+- the two late changes (ECOs).
 
 ## Known problems
 
@@ -67,7 +73,9 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make scan-shift`, `reset-x`, `formal` | scan shift through every chain, the four-state reset simulation, the checker proof |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, pin, orientation, chain and layer checks on the placed design |
-| `make flow-report`, `make flow-picture` | cell count, utilisation, congestion, placed timing, and the layout picture |
+| `make flow-report`, `make flow-picture` | cell count, utilisation, congestion, placed timing, and the placed picture |
+| `make flow-layout-picture` | the picture of the routed GDS |
+| `make views` | the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 
 `build/` holds every generated file and is not committed.
 
