@@ -103,3 +103,18 @@ views: final
 	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(FLOW_ROOT)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=view_sdc \
 	  VIEW_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEW_SDC_OUT=$(FLOW_VIEWS)/scanout_lockstep.sdc
 	ls -l $(FLOW_VIEWS)
+
+
+# Repair on the routed block with sign-off's extraction, as a variant of its own that sign-off
+# reads with -D rev=eco. It needs a finished sign-off run of the base revision.
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep/eco
+FLOW_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/full/parasitics
+.PHONY: eco
+eco:
+	test -f $(FLOW_RESULTS)/6_final.odb && ls $(FLOW_ECO_PARASITICS)/*.spef
+	rm -rf $(FLOW_ECO_RESULTS) && mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_PARASITICS=$(FLOW_ECO_PARASITICS) ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 \
+	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -78,4 +78,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 78,696 instances, 55% utilisation
      - :doc:`r05_freeze`
 
+   * - r06
+     - r05's database, ``flow/eco.tcl`` of the commit of its record
+     - ECO on the routed database, sign-off of timing, electrical and layout checks
+     - met at every corner (sign-off)
+     - 0
+     - met at every corner (sign-off)
+     - not run
+     - 0 router violations, two clock trunk nets partly unrouted
+     - 66 buffers added
+     - :doc:`r06_eco`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -44,6 +44,7 @@ Open:
 - SRAM clock leads outside the planned window for 16 of 22 pins after routing;
 - the DRC verdict of r05's sign-off run, and with it the run's verdict and its line in `runs/signoff.csv`;
 - the cell count is 1.7 times the plan's estimate of about 31,000;
+- `make eco` (run r06) closes hold and slew and cuts the capacitance misses from 23 to 9, but leaves two clock trunk nets partly unrouted, so its result is not used;
 - the two late changes (ECOs).
 
 ## Known problems
@@ -76,6 +77,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make flow-report`, `make flow-picture` | cell count, utilisation, congestion, placed timing, and the placed picture |
 | `make flow-layout-picture` | the picture of the routed GDS |
 | `make views` | the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make eco` | repair on the routed database with the extraction of the last `make signoff`, as the variant `eco` (`signoff run -D rev=eco`); it leaves two clock trunk nets partly unrouted (run r06) |
 
 `build/` holds every generated file and is not committed.
 
