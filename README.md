@@ -4,7 +4,7 @@ A dual-path display scanout lockstep checker for a 130 nm automotive instrument-
 
 ![routed layout, run r05](runs/pictures/r05_final.png)
 
-The routed layout of run r05 (commit 822a47d, RTL frozen at 06bd796): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue, with the clock trunk along the south band. The design is **not signed off**. The full `signoff` run on r05 found misses in hold at the fast corner, SRAM output capacitance, one SRAM input slew and the pixel port clock spread, listed with their figures in `signoff/pending` and below. The run records are in `runs/`.
+The routed layout of run r05 (commit 822a47d, RTL frozen at 06bd796): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue, with the clock trunk along the south band. The design is **not signed off**. The full `signoff` run on r05 found misses in hold at the fast corner, SRAM output capacitance, one SRAM input slew and the pixel port clock spread, listed with their figures in `signoff/pending` and below. Its DRC was still running when this was written, so the run has no verdict here. The run records are in `runs/`.
 
 ## RTL freeze
 
@@ -36,11 +36,11 @@ Figures from run r05 (commit 822a47d) unless stated. Sign-off figures come from 
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages, scan stitched and shifted on the routed netlist, the clock trunk and SRAM taps, the power grid with IR drop within its limit, the fixed outline, the hand-off views (`make views`), and the full `signoff` run on the frozen RTL (r05, recorded in `runs/signoff.csv`).
+Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages, scan stitched and shifted on the routed netlist, the clock trunk and SRAM taps, the power grid with IR drop within its limit, the fixed outline, the hand-off views (`make views`), and every check of the full `signoff` run on the frozen RTL (r05) but DRC, which was still running when this was written.
 
 Open:
 - hold at the fast corner (6 endpoints, -0.019 ns), SRAM output capacitance and one SRAM input slew on r05 (in `signoff/pending`);
-- the pixel port registers' clock spread (0.557 ns against 0.5 ns) and the clock skew after routing (0.819 ns against the plan's 0.6 ns at the slow corner), both from the pixel registers at the east edge and the clock gates that the tap hook could not balance under the fanout limit;
+- the pixel port registers' clock spread (0.557 ns against 0.5 ns) and the clock skew after routing (0.819 ns against the plan's 0.6 ns at the slow corner), which the reports tie to the late pixel registers at the east edge and to the clock gates that the tap hook could not balance under the fanout limit;
 - SRAM clock leads outside the planned window for 16 of 22 pins after routing;
 - the DRC verdict of r05's sign-off run, and with it the run's verdict and its line in `runs/signoff.csv`;
 - the cell count is 1.7 times the plan's estimate of about 31,000;
