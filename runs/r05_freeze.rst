@@ -1,7 +1,7 @@
 r04 and r05: the frozen RTL to GDS
 ==================================
 
-Both runs start from a clean synthesis of commit 06bd796, the RTL that this record freezes. Synthesis, floorplan and placement are shared, and the outline is the one fixed in ``doc/plan.rst``. Run r04 stopped at global route. Run r05 repeated the stages from the clock tree with the changes that r04 and the routed trial of r03 called for, and reached the GDS. Each ran with 8 threads from the make stages of commit b7e5cd4 (r04) and the commit of this record (r05).
+Both runs start from a clean synthesis of commit 06bd796, the RTL that this record freezes. Synthesis, floorplan and placement are shared, and the outline is the one fixed in ``doc/plan.rst``. Run r04 stopped at global route. Run r05 repeated the stages from the clock tree with the changes that r04 and the routed trial of r03 called for, and reached the GDS. Each ran with 8 threads from the make stages of commit b7e5cd4 (r04) and commit 822a47d (r05).
 
 Synthesis and placement
 -----------------------
@@ -58,7 +58,7 @@ The route stage, global and detailed, took 66 minutes on 8 threads. The first pa
 r05: sign-off
 -------------
 
-``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` on the finished stages, that is ``signoff run`` in full with ``--record``, then the project's own checks (``scripts/signoff_all.sh``):
+``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` on the finished stages, that is ``signoff run`` in full with ``--record``, then the project's own checks (``scripts/signoff_all.sh``). The checks that had ended when this record was written:
 
 ::
 
@@ -79,3 +79,15 @@ Setup is met in both modes at every corner. IR drop is 0.14% on VDD and 0.18% on
 Against the routed trial of r03, the slow-corner slew misses fell from 104 to 1, the capacitance misses from 40 to 23, the fanout misses from 15 to none, and the clock slew miss is gone. The remaining capacitance misses are SRAM outputs whose capture flop sits across a channel, and the remaining hold misses are in path A's staging at the fast corner.
 
 DRC was still running when this record was written: the kit deck's parts ran for over 40 minutes each, one thread apiece, on the 2.85 x 1.91 mm layout with its 640,000 fill cells. The run's verdict and ``runs/signoff.csv`` come at its end, so neither is in this record.
+
+The project's own checks that ``make signoff`` runs after the sign-off run were run by hand on the same database, since the sign-off run had not ended. ``scripts/clock_report.tcl`` with the flow's extraction (``6_final.spef``):
+
+::
+
+   PASS insertion/clk_core/slow: 2.689 ns at pix_data[5]$_DFF_PN0_/CLK, limit 3.00, 11380 pins
+   FAIL skew/clk_core/slow: 0.819 ns over 11358 registers (mean 2.173), limit 0.60
+   FAIL skew/clk_core/typ: 0.621 ns over 11358 registers (mean 1.451), limit 0.60
+   PASS skew/clk_core/fast: 0.511 ns over 11358 registers (mean 1.046), limit 0.60
+   FAIL ports/pixel/slow: 51 registers, 0.337 ns from their mean 2.352 and 0.516 from the clk_core mean 2.173, limit 0.50
+
+The skew is 0.16 ns worse than on placement parasitics after the tree, and the pixel port registers at the east edge are the latest sinks. Of the 22 SRAM clock pins, 6 lead their registers by 0.3 to 0.4 ns; the others range from -0.113 ns (path B's base FIFO 0) to 0.509 ns. The scan shift simulation on the routed netlist (``scripts/scan_shift/run.py --odb 6_final.odb``) passed 25 of 25 checks, and failed 4 of 25 with scan_in 1 and 2 exchanged, as it must. The reset-x simulation, the proof and the floorplan check ran in CI on commit 822a47d and passed.
