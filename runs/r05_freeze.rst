@@ -78,7 +78,7 @@ Setup is met in both modes at every corner. IR drop is 0.14% on VDD and 0.18% on
 
 Against the routed trial of r03, the slow-corner slew misses fell from 104 to 1, the capacitance misses from 40 to 23, the fanout misses from 15 to none, and the clock slew miss is gone. The remaining capacitance misses are SRAM outputs whose capture flop sits across a channel, and the remaining hold misses are in path A's staging at the fast corner.
 
-DRC was still running when this record was written. The kit deck runs in parts, one thread apiece, on the 2.85 x 1.91 mm layout with its 640,000 fill cells. Four parts of the maximum rule set had ended with 0 errors each (their logs in ``build/signoff/full/drc``), one of them after 25 minutes, while two parts had run for over 100 minutes and the front-end and tiled parts were still running. The run's verdict and ``runs/signoff.csv`` come at its end, so neither is in this record.
+DRC was still running when this record was written. The kit deck runs in parts, one thread apiece, on the 2.85 x 1.91 mm layout with its 640,000 fill cells. Four parts of the maximum rule set and the front-end and well parts had ended with 0 errors each (their logs and reports in ``build/signoff/full/drc``), while the remaining two parts of the maximum rule set had run for over two hours. The run's verdict and ``runs/signoff.csv`` come at its end, so neither is in this record.
 
 The project's own checks that ``make signoff`` runs after the sign-off run were run by hand on the same database, since the sign-off run had not ended. ``scripts/clock_report.tcl`` with the flow's extraction (``6_final.spef``):
 
