@@ -74,7 +74,7 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 0
      - -0.019 at the fast corner (sign-off)
      - 0
-     - 0 router violations; sign-off DRC in the record
+     - 0 router violations; sign-off DRC did not end (main rules passed in the parts that ended)
      - 78,696 instances, 55% utilisation
      - :doc:`r05_freeze`
 
@@ -88,5 +88,16 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 0 router violations, two clock trunk nets partly unrouted
      - 66 buffers added
      - :doc:`r06_eco`
+
+   * - r07
+     - 06bd796 (RTL), 57eef43 (flow stages, those of 822a47d)
+     - GDS, full sign-off with its verdict (FAIL) recorded
+     - +0.304 at every corner (sign-off)
+     - 0
+     - -0.167 at the slow corner, -0.082 at the fast corner (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC (main rules) clean
+     - 78,690 instances, 55% utilisation
+     - :doc:`r07_rebuild`
 
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

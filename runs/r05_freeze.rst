@@ -91,3 +91,5 @@ The project's own checks that ``make signoff`` runs after the sign-off run were 
    FAIL ports/pixel/slow: 51 registers, 0.337 ns from their mean 2.352 and 0.516 from the clk_core mean 2.173, limit 0.50
 
 The skew is 0.16 ns worse than on placement parasitics after the tree, and the pixel port registers at the east edge are the latest sinks. Of the 22 SRAM clock pins, 6 lead their registers by 0.3 to 0.4 ns; the others range from -0.113 ns (path B's base FIFO 0) to 0.509 ns. The scan shift simulation on the routed netlist (``scripts/scan_shift/run.py --odb 6_final.odb``) passed 25 of 25 checks, and failed 4 of 25 with scan_in 1 and 2 exchanged, as it must. The reset-x simulation, the proof and the floorplan check passed in ``.ci/run`` on a clean clone of commit 822a47d.
+
+r05's build folder was gone when work resumed, with the sign-off run unfinished in it, so r05 has no verdict and no line in ``runs/signoff.csv``. Run r07 built the same commit's flow again and ran the sign-off to its end (:doc:`r07_rebuild`).

@@ -47,6 +47,12 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1800.0], ["TopMetal1", 99.28, 1800.0], ["TopMetal1", 174.88, 1800.0], ["TopMetal1", 250.48, 1800.0], ["TopMetal1", 326.08, 1800.0], ["TopMetal1", 401.68, 1800.0], ["TopMetal1", 477.28, 1800.0], ["TopMetal1", 552.88, 1800.0], ["TopMetal1", 628.48, 1800.0], ["TopMetal1", 704.08, 1800.0], ["TopMetal1", 779.68, 1800.0], ["TopMetal1", 855.28, 1800.0], ["TopMetal1", 930.88, 1800.0], ["TopMetal1", 1006.48, 1800.0], ["TopMetal1", 1082.08, 1800.0], ["TopMetal1", 1157.68, 1800.0], ["TopMetal1", 1233.28, 1800.0], ["TopMetal1", 1308.88, 1800.0], ["TopMetal1", 1384.48, 1800.0], ["TopMetal1", 1460.08, 1800.0], ["TopMetal1", 1535.68, 1800.0], ["TopMetal1", 1611.28, 1800.0], ["TopMetal1", 1686.88, 1800.0], ["TopMetal1", 1762.48, 1800.0], ["TopMetal1", 1838.08, 1800.0], ["TopMetal1", 1913.68, 1800.0], ["TopMetal1", 1989.28, 1800.0], ["TopMetal1", 2064.88, 1800.0], ["TopMetal1", 2140.48, 1800.0], ["TopMetal1", 2216.08, 1800.0], ["TopMetal1", 2291.68, 1800.0], ["TopMetal1", 2367.28, 1800.0], ["TopMetal1", 2442.88, 1800.0], ["TopMetal1", 2518.48, 1800.0], ["TopMetal1", 2594.08, 1800.0], ["TopMetal1", 2669.68, 1800.0], ["TopMetal1", 2745.28, 1800.0], ["TopMetal1", 2820.88, 1800.0]
 ]
 
+[decks]
+# The kit's extra rules are left out, as a release leaves them out for a block of over 10,000
+# cells. With them, two of their parts ran for over two hours on this 2.85 x 1.91 mm layout
+# without ending (run r05); the other four parts ended with no marker.
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

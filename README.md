@@ -2,9 +2,9 @@
 
 A dual-path display scanout lockstep checker for a 130 nm automotive instrument-cluster display controller, in IHP SG13G2. It scans out one 2880 x 1080, 60 Hz panel at two pixels per 118.8 MHz core cycle. Path A fetches a base layer and two indexed layers over AXI, blends them and drives the panel. Path B, a second fetch-and-blend path of different design, renders every line again 1 to 8 lines later. Both reduce each line to CRC-32 signatures, and the checker logs the layer, lane and line of the first mismatch on the fault outputs. The block is flat, with 16 SRAM macros.
 
-![routed layout, run r05](runs/pictures/r05_final.png)
+![routed layout, run r07](runs/pictures/r07_final.png)
 
-The routed layout of run r05 (commit 822a47d, RTL frozen at 06bd796): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue, with the clock trunk along the south band. The design is **not signed off**. The full `signoff` run on r05 found misses in hold at the fast corner, SRAM output capacitance, one SRAM input slew and the pixel port clock spread, listed with their figures in `signoff/pending` and below. Its DRC was still running when this was written, so the run has no verdict here. The run records are in `runs/`.
+The routed layout of run r07 (flow stages of commit 57eef43, RTL frozen at 06bd796): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue, with the clock trunk along the south band. The design is **not signed off**. The full `signoff` run on r07 ended with SIGNOFF FAIL: 26 checks pass, DRC and LVS among them, while hold (at every corner), the electrical limits (slew and capacitance on a few pins) and the clocks (one register's clock slew, the pixel port registers' spread) miss. Each miss stands in `signoff/pending` with its figure and in the table below. The run records are in `runs/`.
 
 ## RTL freeze
 
@@ -12,39 +12,41 @@ The RTL is frozen at commit 06bd796. The outline is fixed from its synthesis: a 
 
 ## Targets
 
-Figures from run r05 (commit 822a47d) unless stated. Sign-off figures come from `signoff run` in full on r05's database (`build/signoff/full`), flow figures from the flow's own reports.
+Figures from run r07 (flow stages of commit 57eef43, the flow of r05) unless stated. Sign-off figures come from `signoff run` in full on r07's database (`build/signoff/full`), flow figures from the flow's own reports.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, `func` and `shift` | 0 | met at every corner | sign-off, r05 |
-| Hold, every corner | 0 | -0.019 ns at the fast corner, 6 endpoints (`u_fetch_a` staging into `base_write_data`) | sign-off, r05 |
-| Clock insertion delay | 3.0 ns | 2.689 ns at the slow corner (routed, flow extraction) | `scripts/clock_report.tcl`, r05 |
-| Clock skew | 0.6 ns | 0.819 ns at the slow corner, 0.621 typical, 0.511 fast (routed, flow extraction); 0.656 at the slow corner after the tree | `scripts/clock_report.tcl`, r05 |
-| Port registers about their mean | 0.5 ns | 0.557 ns for `pix_data[1]`, 10 of 411 port registers over, slow corner | sign-off `clocks`, r05 |
-| SRAM clock lead (DR-8) | 0.3 to 0.4 ns | 6 of 22 pins inside, the others from -0.113 ns (path B's base FIFO 0 trails) to 0.509 ns (routed, flow extraction) | `scripts/clock_report.tcl`, r05 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1 SRAM input over its 0.595 ns slew limit; 23 pins over capacitance at the slow corner (SRAM outputs over 64 fF, flops over 300 fF); fanout met | sign-off `electrical`, r05 |
+| Setup, slow corner, `func` and `shift` | 0 | +0.304 ns, met at every corner | sign-off, r07 |
+| Hold, every corner | 0 | -0.167 ns at the slow corner (1 endpoint, `u_fetch_a` index FIFO write data), -0.092 typical (4), -0.082 fast (22) | sign-off, r07 |
+| Clock insertion delay | 3.0 ns | 2.761 ns at the slow corner (routed, flow extraction) | `scripts/clock_report.tcl`, r07 |
+| Clock skew | 0.6 ns | 0.897 ns at the slow corner, 0.683 typical, 0.564 fast (routed, flow extraction); 0.599 at the slow corner after the tree | `scripts/clock_report.tcl`, r07 |
+| Port registers about their mean | 0.5 ns | 0.534 ns for `pix_data[12]`, 22 of 411 port registers over, slow corner | sign-off `clocks`, r07 |
+| Clock pin slew | 150 ps at the typical corner | 353 ps at one register (`u_fetch_b/base_read_data[16]`), the others within | sign-off `clocks`, r07 |
+| SRAM clock lead (DR-8) | 0.3 to 0.4 ns | 5 of 22 pins inside, the others from 0.027 to 0.580 ns (routed, flow extraction) | `scripts/clock_report.tcl`, r07 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over slew at the slow corner (an SRAM input, 0.613 ns against 0.595); 8 pins over capacitance at the slow corner (up to 382.7 fF against 300, SRAM outputs up to 70 fF against 64); fanout met | sign-off `electrical`, r07 |
 | Throughput, 2880 pixels, 400 cycles of read latency | 2.0 pixels per cycle | 2.000 (`FIGURE pixels_per_cycle`) | bench `workload`, 06bd796 |
 | Check latency | 20 cycles | 14 cycles (`FIGURE check_latency_cycles`) | bench `inject`, 06bd796 |
-| Starting utilisation | 46% | 45.9% of the synthesised area with macros, 51% after placement, 55% routed | r05 |
+| Starting utilisation | 46% | 45.9% of the synthesised area with macros, 51% after placement, 55% routed | r07 |
 | Outline | 1.5:1, fixed at RTL freeze | die 2,850.08 x 1,910.00 um, core 1.497:1, fixed | 06bd796 |
-| Cells | about 31,000 | 54,023 at synthesis; 78,696 placed instances, 4,336 of them antenna diodes, fill aside | r05 |
-| Scan | 8 chains within 10% | 8 chains of 1,431 or 1,432 flops, shifted through on the routed netlist | r05, `make scan-shift` |
-| Static IR drop | 2% per rail | 0.14% on VDD, 0.18% on VSS at the assumed 150 um TopMetal2 straps | sign-off `ir`, r05 |
-| Antennas | none | none | sign-off `antenna`, r05 |
+| Cells | about 31,000 | 54,023 at synthesis; 78,690 instances after routing, 4,335 of them antenna diodes, fill aside | r07 |
+| Scan | 8 chains within 10% | 8 chains of 1,431 or 1,432 flops, shifted through on the routed netlist (25 of 25) | r07, `make scan-shift` |
+| Static IR drop | 2% per rail | 0.21% on VDD, 0.17% on VSS at the assumed 150 um TopMetal2 straps | sign-off `ir`, r07 |
+| DRC | no marker | none in the kit's 590 main rules; extra rules and density rules not run (below) | sign-off `drc`, r07 |
+| LVS, antennas | clean | clean | sign-off `lvs`, `antenna`, r07 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `coverage`, 06bd796 |
 | Mutants | 85% and 70% | 30 of 30, 20 of 20 | sign-off `mutants`, 06bd796 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages, scan stitched and shifted on the routed netlist, the clock trunk and SRAM taps, the power grid with IR drop within its limit, the fixed outline, the hand-off views (`make views`), and every check of the full `signoff` run on the frozen RTL (r05) but DRC, which was still running when this was written.
+Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages, scan stitched and shifted on the routed netlist, the clock trunk and SRAM taps, the power grid with IR drop within its limit, the fixed outline, the hand-off views (`make views`), and a full `signoff` run on the frozen RTL (r07) with its verdict recorded in `runs/signoff.csv`, in which 26 checks pass, DRC and LVS among them.
 
 Open:
-- hold at the fast corner (6 endpoints, -0.019 ns), SRAM output capacitance and one SRAM input slew on r05 (in `signoff/pending`);
-- the pixel port registers' clock spread (0.557 ns against 0.5 ns) and the clock skew after routing (0.819 ns against the plan's 0.6 ns at the slow corner), which the reports tie to the late pixel registers at the east edge and to the clock gates that the tap hook could not balance under the fanout limit;
-- SRAM clock leads outside the planned window for 16 of 22 pins after routing;
-- the DRC verdict of r05's sign-off run, and with it the run's verdict and its line in `runs/signoff.csv`;
-- the cell count is 1.7 times the plan's estimate of about 31,000;
-- `make eco` (run r06) closes hold and slew and cuts the capacitance misses from 23 to 9, but leaves two clock trunk nets partly unrouted, so its result is not used;
+- the misses of r07's sign-off run, each in `signoff/pending`: hold at every corner (worst -0.167 ns at the slow corner), 2 slew and 8 capacitance pins at the slow corner, one register clock pin at 353 ps, and the pixel port registers' spread (0.534 ns against 0.5 ns);
+- the clock skew after routing (0.897 ns against the plan's 0.6 ns at the slow corner), which the reports tie to level-8 tree buffers in the middle of the core whose loads lie up to 820 um away beside path B's FIFOs, and to the clock gates that the tap hook could not balance under the fanout limit;
+- SRAM clock leads outside the planned window for 17 of 22 pins after routing;
+- DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker); the density rules are not run either;
+- the cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`);
+- `make eco`, the repair on the routed database, is being reworked (run r06 left two clock trunk nets partly unrouted, so its result is not used);
 - the two late changes (ECOs).
 
 ## Known problems
