@@ -56,7 +56,184 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock Metal4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# port registers
+# Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. After routing,
+# the pixel registers at the east edge came late (r05: pix_data[1] 0.557 ns after the mean at
+# the slow corner), at the end of the longest branch. Each leaf buffer with a register more
+# than ECO_PORT_TARGET after the mean is hung one stage higher, on the net that feeds the
+# buffer that drives it, while that net keeps the fanout limit of 8. The leaf buffer stays
+# where it is, and the two nets are laid again.
+source /opt/signoff/sdc.tcl
+proc slow_arrival { pin } {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $found clk_core slow] } {
+    return ""
+  }
+  return [expr {[dict get $found clk_core slow] * 1e9}]
+}
+
+proc port_register_pins {} {
+  set pins {}
+  foreach port [get_ports {axi_a_* axi_b_* pix_* fault_*}] {
+    if { [get_property $port direction] eq "input" } {
+      foreach end [get_fanout -from $port -endpoints_only -flat] {
+        lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter is_clock]
+      }
+    } else {
+      lappend pins {*}[get_fanin -to $port -startpoints_only -flat]
+    }
+  }
+  set found {}
+  foreach pin $pins {
+    if { [sta::is_clock $pin] } {
+      dict set found [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $found]
+}
+
+proc centre_of { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc load_count { net } {
+  return [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : 1} }]]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+sta::worst_slack_cmd max
+set port_times {}
+foreach pin [port_register_pins] {
+  set arrival [slow_arrival $pin]
+  if { $arrival ne "" } {
+    dict set port_times $pin $arrival
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_times]] / double([dict size $port_times])}]
+set leaves {}
+dict for {pin arrival} $port_times {
+  if { $arrival - $port_mean <= $::env(ECO_PORT_TARGET) } {
+    continue
+  }
+  set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if { $leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]] } {
+    dict set leaves [$leaf getName] $leaf
+  }
+}
+set lifted 0
+foreach leaf [dict values $leaves] {
+  set parent [driver_of [[$leaf findITerm A] getNet]]
+  if { $parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]] } {
+    continue
+  }
+  set higher [[$parent findITerm A] getNet]
+  # Hung far from the net's driver, the leaf would trade the buffer for a longer wire, which
+  # made pix_data[13] later, not earlier, in a first try.
+  lassign [centre_of [$leaf findITerm A]] leaf_x leaf_y
+  lassign [centre_of [[driver_of $higher] findITerm X]] driver_x driver_y
+  set distance [expr {abs($leaf_x - $driver_x) + abs($leaf_y - $driver_y)}]
+  if { $distance > $::env(ECO_LIFT_REACH) * 1000 } {
+    utl::warn FLW 968 [format "eco: %s stays, %.0f um from the driver of %s" [$leaf getName] \
+      [expr {$distance / 1000.0}] [$higher getName]]
+    continue
+  }
+  set alone [expr {[load_count [[$leaf findITerm A] getNet]] < 2}]
+  if { !$alone && [load_count $higher] >= 8 } {
+    utl::warn FLW 962 "eco: [$higher getName] has no room for [$leaf getName]"
+    continue
+  }
+  set input [$leaf findITerm A]
+  set lower [$input getNet]
+  $input disconnect
+  $input connect $higher
+  # a buffer left without a load goes, and its load's place on the net above is the leaf's
+  if { $alone } {
+    [$parent findITerm A] disconnect
+    set held [lsearch -all -inline -not -exact $held $parent]
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $lower
+  }
+  incr lifted
+}
+utl::info FLW 963 [format "eco: %d port registers, mean %.3f ns at the slow corner, %d leaf buffers lifted a stage" \
+  [dict size $port_times] $port_mean $lifted]
+# clock pins
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. A register
+# that the tree left on a net whose driver stands far away (r07: u_fetch_b/base_read_data[16],
+# 555 um from the buffer of its level-8 net, 353 ps) gets a buffer of its own beside its pin.
+set clock_buffered 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  if { [get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW) } {
+    continue
+  }
+  lassign [centre_of $iterm] x y
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_clock_$clock_buffered -net_name eco_clock_net_$clock_buffered
+  [$iterm getNet] setSigType CLOCK
+  incr clock_buffered
+}
+utl::info FLW 967 [format "eco: %d register clock pins over %.3f ns of slew got a buffer" \
+  $clock_buffered $::env(ECO_CLOCK_SLEW)]
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# slew and capacitance
+# The repair weighs a long net by its estimated wire, which came under the extracted one, so it
+# left pins over their limits in r06 and in a first try on r07 (SRAM outputs up to 78 fF against
+# 64 fF, a flop's output at 329 fF against 300 fF, SRAM inputs up to 0.613 ns against 0.595 ns,
+# each across a channel from its other end). Each driver still over a limit gets a buffer beside
+# it that takes over all of its loads, and each load pin still over its slew limit a buffer
+# beside it that drives it alone.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set over {}
+foreach line [split $report "\n"] {
+  if { [regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+    dict set over $pin_name 1
+  }
+}
+set buffered 0
+set done_nets {}
+foreach pin_name [dict keys $over] {
+  set pin [sta::find_pin $pin_name]
+  set iterm [expr {$pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+  if { $iterm eq "NULL" } {
+    utl::warn FLW 965 "eco: $pin_name over a limit is no cell pin"
+    continue
+  }
+  lassign [centre_of $iterm] x y
+  set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  if { [$iterm isOutputSignal] } {
+    set net [$iterm getNet]
+    if { [lsearch -exact $done_nets $net] >= 0 } {
+      continue
+    }
+    lappend done_nets $net
+    insert_buffer -buffer_cell $::env(ECO_CAP_BUFFER) -net [$pin net] -location $place \
+      -buffer_name eco_cap_$buffered
+  } else {
+    insert_buffer -buffer_cell $::env(ECO_CAP_BUFFER) -load_pins [list $pin] -location $place \
+      -buffer_name eco_cap_$buffered
+  }
+  incr buffered
+}
+utl::info FLW 966 "eco: $buffered pins over their slew or capacitance limit after repair each got a buffer"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
@@ -81,10 +258,74 @@ dict for {name pins} $after {
 utl::info FLW 960 "eco: $rerouted nets rerouted"
 global_route -end_incremental
 
+# The clock trunk keeps its wires. In r06 and in a first try on r07 the router ripped parts of
+# the trunk's wide wires while clearing the new cells and left two trunk nets open, without a
+# violation to show for it. The router never rips a net whose wire is FIXED, so the trunk's
+# wires are written again as FIXED for the routing and as ROUTED after it, each op the same.
+proc recode_wire { net type } {
+  set wire [$net getWire]
+  set ops {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    switch $op {
+      0 { lappend ops [list path [$decoder getLayer]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue]] }
+      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]] }
+      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]] }
+      4 { lappend ops [list point {*}[$decoder getPoint]] }
+      5 { lappend ops [list point {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via [$decoder getVia]] }
+      7 { lappend ops [list tech_via [$decoder getTechVia]] }
+      8 {
+        # a rect's four offsets are the data of its op and the three after it
+        set index [$decoder getJunctionId]
+        lappend ops [list rect {*}[lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]]
+      }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { lset ops end [linsert [lindex $ops end] end [$decoder getRule]] }
+      default { error "eco: wire opcode $op of [$net getName] is not handled" }
+    }
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach entry $ops {
+    set rest [lassign $entry kind]
+    switch $kind {
+      path { $encoder newPath [lindex $rest 0] $type {*}[lrange $rest 1 end] }
+      junction { $encoder newPath [lindex $rest 0] $type {*}[lrange $rest 1 end] }
+      short { $encoder newPathShort [lindex $rest 0] [lindex $rest 1] $type {*}[lrange $rest 2 end] }
+      vwire { $encoder newPathVirtualWire [lindex $rest 0] [lindex $rest 1] $type {*}[lrange $rest 2 end] }
+      point { $encoder addPoint {*}$rest }
+      via { $encoder addVia {*}$rest }
+      tech_via { $encoder addTechVia {*}$rest }
+      rect { $encoder addRect {*}$rest }
+      iterm { $encoder addITerm {*}$rest }
+      bterm { $encoder addBTerm {*}$rest }
+    }
+  }
+  $encoder end
+}
+
+set trunk {}
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+    recode_wire $net FIXED
+    lappend trunk $net
+  }
+}
+utl::info FLW 969 "eco: [llength $trunk] trunk nets keep their wires"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 for { set round 0 } { $round < 2 && [repair_antennas] } { incr round } {
   detailed_route {*}$route_args
+}
+foreach net $trunk {
+  recode_wire $net ROUTED
 }
 check_antennas
 if { ![design_is_routed] } {

@@ -107,14 +107,16 @@ views: final
 
 # Repair on the routed block with sign-off's extraction, as a variant of its own that sign-off
 # reads with -D rev=eco. It needs a finished sign-off run of the base revision.
-FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep/eco
+FLOW_ECO_VARIANT ?= eco
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep/$(FLOW_ECO_VARIANT)
 FLOW_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/full/parasitics
 .PHONY: eco
 eco:
 	test -f $(FLOW_RESULTS)/6_final.odb && ls $(FLOW_ECO_PARASITICS)/*.spef
 	rm -rf $(FLOW_ECO_RESULTS) && mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/
-	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ORFS) run FLOW_VARIANT=$(FLOW_ECO_VARIANT) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_PARASITICS=$(FLOW_ECO_PARASITICS) ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 \
-	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_PORT_TARGET=0.4 ECO_CAP_BUFFER=sg13g2_buf_4 \
+	  ECO_CLOCK_SLEW=0.15 ECO_CLOCK_BUFFER=sg13g2_buf_4 ECO_LIFT_REACH=300
+	$(ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-6_report do-gds
