@@ -57,116 +57,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock Metal4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# port registers
-# Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. After routing,
-# the pixel registers at the east edge came late (r05: pix_data[1] 0.557 ns after the mean at
-# the slow corner), at the end of the longest branch. Each leaf buffer with a register more
-# than ECO_PORT_TARGET after the mean is hung one stage higher, on the net that feeds the
-# buffer that drives it, while that net keeps the fanout limit of 8. The leaf buffer stays
-# where it is, and the two nets are laid again.
-source /opt/signoff/sdc.tcl
-proc slow_arrival { pin } {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if { ![dict exists $found clk_core slow] } {
-    return ""
-  }
-  return [expr {[dict get $found clk_core slow] * 1e9}]
-}
-
-proc port_register_pins {} {
-  set pins {}
-  foreach port [get_ports {axi_a_* axi_b_* pix_* fault_*}] {
-    if { [get_property $port direction] eq "input" } {
-      foreach end [get_fanout -from $port -endpoints_only -flat] {
-        lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter is_clock]
-      }
-    } else {
-      lappend pins {*}[get_fanin -to $port -startpoints_only -flat]
-    }
-  }
-  set found {}
-  foreach pin $pins {
-    if { [sta::is_clock $pin] } {
-      dict set found [get_full_name $pin] $pin
-    }
-  }
-  return [dict values $found]
-}
-
 proc centre_of { iterm } {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc load_count { net } {
-  return [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : 1} }]]
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-sta::worst_slack_cmd max
-set port_times {}
-foreach pin [port_register_pins] {
-  set arrival [slow_arrival $pin]
-  if { $arrival ne "" } {
-    dict set port_times $pin $arrival
-  }
-}
-set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_times]] / double([dict size $port_times])}]
-set leaves {}
-dict for {pin arrival} $port_times {
-  if { $arrival - $port_mean <= $::env(ECO_PORT_TARGET) } {
-    continue
-  }
-  set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-  if { $leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]] } {
-    dict set leaves [$leaf getName] $leaf
-  }
-}
-set lifted 0
-foreach leaf [dict values $leaves] {
-  set parent [driver_of [[$leaf findITerm A] getNet]]
-  if { $parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]] } {
-    continue
-  }
-  set higher [[$parent findITerm A] getNet]
-  # Hung far from the net's driver, the leaf would trade the buffer for a longer wire, which
-  # made pix_data[13] later, not earlier, in a first try.
-  lassign [centre_of [$leaf findITerm A]] leaf_x leaf_y
-  lassign [centre_of [[driver_of $higher] findITerm X]] driver_x driver_y
-  set distance [expr {abs($leaf_x - $driver_x) + abs($leaf_y - $driver_y)}]
-  if { $distance > $::env(ECO_LIFT_REACH) * 1000 } {
-    utl::warn FLW 968 [format "eco: %s stays, %.0f um from the driver of %s" [$leaf getName] \
-      [expr {$distance / 1000.0}] [$higher getName]]
-    continue
-  }
-  set alone [expr {[load_count [[$leaf findITerm A] getNet]] < 2}]
-  if { !$alone && [load_count $higher] >= 8 } {
-    utl::warn FLW 962 "eco: [$higher getName] has no room for [$leaf getName]"
-    continue
-  }
-  set input [$leaf findITerm A]
-  set lower [$input getNet]
-  $input disconnect
-  $input connect $higher
-  # a buffer left without a load goes, and its load's place on the net above is the leaf's
-  if { $alone } {
-    [$parent findITerm A] disconnect
-    set held [lsearch -all -inline -not -exact $held $parent]
-    odb::dbInst_destroy $parent
-    odb::dbNet_destroy $lower
-  }
-  incr lifted
-}
-utl::info FLW 963 [format "eco: %d port registers, mean %.3f ns at the slow corner, %d leaf buffers lifted a stage" \
-  [dict size $port_times] $port_mean $lifted]
 # clock pins
 # Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. A register
 # that the tree left on a net whose driver stands far away (r07: u_fetch_b/base_read_data[16],
@@ -206,6 +101,15 @@ set over {}
 foreach line [split $report "\n"] {
   if { [regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
     dict set over $pin_name 1
+  }
+}
+# SRAM inputs came out of the routing up to 0.01 ns over their 0.595 ns limit where they had
+# been just under it, so they are taken from ECO_SRAM_SLEW.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { ![sta::is_clock $pin] && [get_property $pin slew_max] > $::env(ECO_SRAM_SLEW) } {
+      dict set over [get_full_name $pin] 1
+    }
   }
 }
 set buffered 0

@@ -20,3 +20,5 @@ r06: repair on the routed database
    FAIL  parasitics   clock_trunk_net_4, clock_trunk_net_2 have no or partial parasitics (unrouted or open?)
 
 The slack figures rest on a trunk without its parasitics, so they are optimistic for the registers below those two nets. The repair closed hold and slew and cut the capacitance misses from 23 to 9, but it left two nets of the clock trunk partly unrouted. A first attempt without holding the clock cells gave the same two nets, so moved cells are not the cause. The likely cause is that the routed database carries no route guides for the nets that the ECO did not touch, so the detailed router cannot lay again a trunk wire that it rips up while clearing the new cells' violations. This variant is therefore not used, and the base revision of r05 stays the one that is signed off.
+
+The cause named above was wrong. r07's routed database keeps the route guides (74,593 of its 74,801 nets carry them, ``clock_trunk_net_2`` 14), and a first try of the repair on r07 again left two trunk nets (``clock_trunk_net_1`` and ``clock_trunk_net_2``) partly open with every guide in place. The router rewrites the trunk's wide wires when it clears the new cells around them, and reports no violation for what it leaves open. ``flow/eco.tcl`` now writes the trunk's wires as FIXED for the routing, which the router does not rip (run r08).

@@ -4,7 +4,7 @@ A dual-path display scanout lockstep checker for a 130 nm automotive instrument-
 
 ![routed layout, run r07](runs/pictures/r07_final.png)
 
-The routed layout of run r07 (flow stages of commit 57eef43, RTL frozen at 06bd796): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue, with the clock trunk along the south band. The design is **not signed off**. The full `signoff` run on r07 ended with SIGNOFF FAIL: 26 checks pass, DRC and LVS among them, while hold (at every corner), the electrical limits (slew and capacitance on a few pins) and the clocks (one register's clock slew, the pixel port registers' spread) miss. Each miss stands in `signoff/pending` with its figure and in the table below. The run records are in `runs/`.
+The routed layout of run r07 (flow stages of commit 57eef43, RTL frozen at 06bd796): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue, with the clock trunk along the south band. The design is **not signed off**. The full `signoff` run on r07 ended with SIGNOFF FAIL: 26 checks pass, DRC and LVS among them, while hold (at every corner), the electrical limits (slew and capacitance on a few pins) and the clocks (one register's clock slew, the pixel port registers' spread) miss. `make eco` then repaired r07's routed database as the variant `eco` (run r08), on which a full `signoff run -D rev=eco` leaves two misses: hold at the fast corner (-0.017 ns, 10 endpoints) and the pixel port registers' spread (0.507 ns against 0.5 ns). Each miss stands in `signoff/pending` with its figure and in the table below. The run records are in `runs/`.
 
 ## RTL freeze
 
@@ -17,13 +17,13 @@ Figures from run r07 (flow stages of commit 57eef43, the flow of r05) unless sta
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup, slow corner, `func` and `shift` | 0 | +0.304 ns, met at every corner | sign-off, r07 |
-| Hold, every corner | 0 | -0.167 ns at the slow corner (1 endpoint, `u_fetch_a` index FIFO write data), -0.092 typical (4), -0.082 fast (22) | sign-off, r07 |
+| Hold, every corner | 0 | r07: -0.167 ns at the slow corner (1 endpoint, `u_fetch_a` index FIFO write data), -0.092 typical (4), -0.082 fast (22); r08 (`eco`): met at the slow and typical corners, -0.017 ns at the fast corner (10 endpoints, `axi_a_rdata` into `u_fetch_a/beat_data`) | sign-off, r07 and r08 |
 | Clock insertion delay | 3.0 ns | 2.761 ns at the slow corner (routed, flow extraction) | `scripts/clock_report.tcl`, r07 |
 | Clock skew | 0.6 ns | 0.897 ns at the slow corner, 0.683 typical, 0.564 fast (routed, flow extraction); 0.599 at the slow corner after the tree | `scripts/clock_report.tcl`, r07 |
-| Port registers about their mean | 0.5 ns | 0.534 ns for `pix_data[12]`, 22 of 411 port registers over, slow corner | sign-off `clocks`, r07 |
-| Clock pin slew | 150 ps at the typical corner | 353 ps at one register (`u_fetch_b/base_read_data[16]`), the others within | sign-off `clocks`, r07 |
+| Port registers about their mean | 0.5 ns | r07: 0.534 ns for `pix_data[12]`, 22 of 411 port registers over, slow corner; r08: 0.507 ns, 18 over | sign-off `clocks`, r07 and r08 |
+| Clock pin slew | 150 ps at the typical corner | r07: 353 ps at one register (`u_fetch_b/base_read_data[16]`), the others within; r08: met | sign-off `clocks`, r07 and r08 |
 | SRAM clock lead (DR-8) | 0.3 to 0.4 ns | 5 of 22 pins inside, the others from 0.027 to 0.580 ns (routed, flow extraction) | `scripts/clock_report.tcl`, r07 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over slew at the slow corner (an SRAM input, 0.613 ns against 0.595); 8 pins over capacitance at the slow corner (up to 382.7 fF against 300, SRAM outputs up to 70 fF against 64); fanout met | sign-off `electrical`, r07 |
+| Slew, capacitance, fanout | Liberty and SDC limits | r07: 2 pins over slew at the slow corner (an SRAM input, 0.613 ns against 0.595); 8 pins over capacitance at the slow corner (up to 382.7 fF against 300, SRAM outputs up to 70 fF against 64); fanout met; r08: all met | sign-off `electrical`, r07 and r08 |
 | Throughput, 2880 pixels, 400 cycles of read latency | 2.0 pixels per cycle | 2.000 (`FIGURE pixels_per_cycle`) | bench `workload`, 06bd796 |
 | Check latency | 20 cycles | 14 cycles (`FIGURE check_latency_cycles`) | bench `inject`, 06bd796 |
 | Starting utilisation | 46% | 45.9% of the synthesised area with macros, 51% after placement, 55% routed | r07 |
@@ -42,11 +42,11 @@ Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/p
 
 Open:
 - the misses of r07's sign-off run, each in `signoff/pending`: hold at every corner (worst -0.167 ns at the slow corner), 2 slew and 8 capacitance pins at the slow corner, one register clock pin at 353 ps, and the pixel port registers' spread (0.534 ns against 0.5 ns);
+- the two misses left after `make eco` (r08, variant `eco`), each in `signoff/pending`: hold at the fast corner (-0.017 ns, 10 endpoints from `axi_a_rdata`) and the pixel port registers' spread (0.507 ns, 18 of 411 over). Lifting the pixel registers' leaf buffers a stage was tried twice in r08 and made the spread worse, so it is not in the repair;
 - the clock skew after routing (0.897 ns against the plan's 0.6 ns at the slow corner), which the reports tie to level-8 tree buffers in the middle of the core whose loads lie up to 820 um away beside path B's FIFOs, and to the clock gates that the tap hook could not balance under the fanout limit;
 - SRAM clock leads outside the planned window for 17 of 22 pins after routing;
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker); the density rules are not run either;
 - the cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`);
-- `make eco`, the repair on the routed database, is being reworked (run r06 left two clock trunk nets partly unrouted, so its result is not used);
 - the two late changes (ECOs).
 
 ## Known problems
@@ -79,7 +79,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make flow-report`, `make flow-picture` | cell count, utilisation, congestion, placed timing, and the placed picture |
 | `make flow-layout-picture` | the picture of the routed GDS |
 | `make views` | the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make eco` | repair on the routed database with the extraction of the last `make signoff`, as the variant `eco` (`signoff run -D rev=eco`); it leaves two clock trunk nets partly unrouted (run r06) |
+| `make eco` | repair on the routed database with the extraction of the last `make signoff`, as the variant `eco` (`signoff run -D rev=eco`): buffers for pins left over their limits and for far register clock pins, hold repair, the clock trunk's wires held while the changed nets are routed again (run r08) |
 
 `build/` holds every generated file and is not committed.
 
