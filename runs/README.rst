@@ -100,4 +100,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 78,690 instances, 55% utilisation
      - :doc:`r07_rebuild`
 
+   * - r08
+     - r07's database, ``flow/eco.tcl`` of commit 88dfdc3 (try e)
+     - ECO on the routed database (variant ``eco``), full sign-off with its verdict (FAIL) recorded
+     - +0.283 at every corner (sign-off)
+     - 0
+     - met at the slow and typical corners, -0.017 at the fast corner (sign-off)
+     - not run
+     - 0 router violations; sign-off DRC (main rules) clean
+     - 2 clock and 21 limit buffers, 91 hold buffers
+     - :doc:`r08_eco`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

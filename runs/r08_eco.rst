@@ -53,3 +53,21 @@ The lift is gone, since it made the pixel registers later or could not be placed
    detailed route 1,437 violations after the first pass, 0 after the fourth; an antenna round of
    8 violations and 14 diodes; a second round found none, and the router still ran once more
    (the loop reads repair_antennas' result as work done); 43 minutes to GDS
+
+``signoff run -D rev=eco`` in full, with ``--record`` (``runs/signoff.csv``, rows ``scanout_lockstep-eco``):
+
+::
+
+   SIGNOFF FAIL scanout_lockstep-eco (not signed off): 27 passed; failed: slack, clocks;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  lock, design, size, bench, coverage, structure, equiv, crossings, placement, mutants, antenna, gatesim,
+         grid, parasitics, electrical, macros, corners, constrained, exceptions, power, sdc, routing, ir, rtl, lvs,
+         drc (main rules), goals
+   FAIL  slack    hold/fast: -0.017 ns, axi_a_rdata[33] to u_fetch_a/beat_data[33]; 10 of 23,747 endpoints
+   FAIL  clocks   port_skew/slow/clk_core: 0.507 ns (at most 0.5), pix_data[12] at 2.742 ns, mean 2.235;
+                  18 of 411 port registers over
+
+   figures: setup_slack_ns=0.28261 hold_slack_ns=-0.016934 power_mw=81.311 wire_length_um=4.2722e+06
+
+Against r07 the repair closed hold at the slow and typical corners, every slew and capacitance miss, the clock pin slew and the open trunk nets, for 0.02 ns of setup slack (+0.283 ns). The two misses left had no rows in ``signoff/pending`` when the run began, so the verdict is FAIL rather than OPEN; they stand there now. The hold misses are at input ports of path A's read data, whose hold repair in the ECO worked from estimated wires for the nets it had changed; the port spread is the pixel registers' late branch, which the repair leaves as the tree built it.
