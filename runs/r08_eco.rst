@@ -44,7 +44,7 @@ The same with the lift allowed up to 400 um, so that the four pixel leaves and t
 Try e: no lift, SRAM inputs buffered from 0.5 ns (the variant ``eco``)
 ---------------------------------------------------------------------
 
-The lift is gone, since it made the pixel registers later or could not be placed. SRAM inputs over 0.5 ns of slew at the slow corner (their limit is 0.595 ns) are buffered with the pins over their limits. This is ``flow/eco.tcl`` as committed with this record; its results folder was renamed from ``eco_e`` to ``eco``, the variant that ``make eco`` writes.
+The lift is gone, since it made the pixel registers later or could not be placed. SRAM inputs over 0.5 ns of slew at the slow corner (their limit is 0.595 ns) are buffered with the pins over their limits. It ran with the lift still in the script and set off (``ECO_PORT_TARGET=9``, no leaf lifted); the lift was then taken out, so ``flow/eco.tcl`` of commit 88dfdc3 takes the same steps. Its results folder was renamed from ``eco_e`` to ``eco``, the variant that ``make eco`` writes.
 
 ::
 
@@ -70,4 +70,4 @@ The lift is gone, since it made the pixel registers later or could not be placed
 
    figures: setup_slack_ns=0.28261 hold_slack_ns=-0.016934 power_mw=81.311 wire_length_um=4.2722e+06
 
-Against r07 the repair closed hold at the slow and typical corners, every slew and capacitance miss, the clock pin slew and the open trunk nets, for 0.02 ns of setup slack (+0.283 ns). The two misses left had no rows in ``signoff/pending`` when the run began, so the verdict is FAIL rather than OPEN; they stand there now. The hold misses are at input ports of path A's read data, whose hold repair in the ECO worked from estimated wires for the nets it had changed; the port spread is the pixel registers' late branch, which the repair leaves as the tree built it.
+Against r07 the repair closed hold at the slow and typical corners, every slew and capacitance miss, the clock pin slew and the open trunk nets, for 0.02 ns of setup slack (+0.283 ns). The two misses left had no rows in ``signoff/pending`` when the run began, so the verdict is FAIL rather than OPEN; they stand there now. The hold misses are at input ports of path A's read data; why the repair's hold step (0.05 ns margin) left them was not examined. The port spread is the pixel registers' late branch, which the repair leaves as the tree built it.
