@@ -12,7 +12,7 @@ The RTL is frozen at commit 06bd796. The outline is fixed from its synthesis: a 
 
 ## Targets
 
-Figures from run r07 (flow stages of commit 57eef43, the flow of r05) unless stated. Sign-off figures come from `signoff run` in full on r07's database (`build/signoff/full`), flow figures from the flow's own reports.
+Figures from run r07 (flow stages of commit 57eef43, the flow of r05) unless stated. Sign-off figures come from `signoff run` in full on r07's database (`build/signoff/full`), flow figures from the flow's own reports. Figures marked r08 come from `signoff run -D rev=eco` in full on the variant that `make eco` made from r07 (`flow/eco.tcl` of commit 88dfdc3).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Figures from run r07 (flow stages of commit 57eef43, the flow of r05) unless sta
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages, scan stitched and shifted on the routed netlist, the clock trunk and SRAM taps, the power grid with IR drop within its limit, the fixed outline, the hand-off views (`make views`), and a full `signoff` run on the frozen RTL (r07) with its verdict recorded in `runs/signoff.csv`, in which 26 checks pass, DRC and LVS among them.
+Closed: the specification (`doc/interface.rst`), the plan with its sizes (`doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model with its proofs and fetch cycle model, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages, scan stitched and shifted on the routed netlist, the clock trunk and SRAM taps, the power grid with IR drop within its limit, the fixed outline, the hand-off views (`make views`), a full `signoff` run on the frozen RTL (r07) with its verdict recorded in `runs/signoff.csv`, in which 26 checks pass, DRC and LVS among them, and the repair on the routed database (`make eco`, r08) with its full `signoff` run recorded beside it, in which 27 checks pass.
 
 Open:
 - the misses of r07's sign-off run, each in `signoff/pending`: hold at every corner (worst -0.167 ns at the slow corner), 2 slew and 8 capacitance pins at the slow corner, one register clock pin at 353 ps, and the pixel port registers' spread (0.534 ns against 0.5 ns);
@@ -51,13 +51,15 @@ Open:
 
 ## Known problems
 
-These were found by bench probes, unit benches and reasoning, and are not fixed.
+These were found by bench probes, unit benches, flow runs and reasoning, and are not fixed.
 
 - A frame that path B drops after a long stall on port B is rendered with the previous frame's settings. If a commit that changes `V_ACTIVE` takes effect in that frame, the two record sequences fall out of step, and the checker reports pairing faults until path B is disabled and enabled again (specified in `doc/interface.rst`, Fetch, and checked by the bench's `axi` run).
 - After a resynchronisation, path B begins with the newest settings that path A has taken and path B has not. A unit bench of path B with path A beginning its frames late rendered frames with the previous frame's settings, which shows only when settings change from frame to frame.
 - A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
 - A long stall inside one frame that stays under the late-word limit can leave the read manager still fetching at the next frame start, which then drops that whole frame.
 - The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the paths' own unit benches, which are not committed. The project bench does not reach them.
+- `make eco` runs the router once more than needed: its antenna loop takes `repair_antennas`' result as work done even when it found no violation (r08).
+- A try of the repair that lifted the pixel leaf buffers from up to 400 um stopped after its third routing pass with a Tcl error (`wrong # args` for `foreach`) whose cause was not found (r08, try d).
 - The watchdog for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench.
 
 ## Building and testing
