@@ -17,7 +17,7 @@
     "rtl/video_timing.sv",
     "rtl/reg_port.sv",
     "rtl/reg_file.sv",
-    "rtl/checker.sv",
+    "rtl/cross_checker.sv",
     "rtl/scanout_lockstep.sv"
   ],
   "inc": [],

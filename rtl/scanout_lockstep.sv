@@ -518,7 +518,7 @@ module scanout_lockstep #(
   );
 
   // checker
-  \checker u_checker (
+  cross_checker u_checker (
     .clk           (clk_core),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

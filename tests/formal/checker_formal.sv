@@ -52,7 +52,7 @@ module checker_formal #(
     rst_n <= 1'b1;
   end
 
-  \checker u_checker (
+  cross_checker u_checker (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),

@@ -1,5 +1,5 @@
 // "checker" is a keyword in SystemVerilog, so the module name is escaped
-module \checker (
+module cross_checker (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,

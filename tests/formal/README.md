@@ -1,9 +1,9 @@
 Checker proof
 =============
 
-`checker_formal.sv` instantiates the checker (`\checker` in `rtl/checker.sv`) on its own and leaves its inputs free, except for assumptions that describe the two signature units, the video timing and the register file as the checker sees them. The properties are proven by k-induction with `smtbmc` and Yices, at depth 32. The induction step closes after 24 cycles, and the base case covers the first 32 cycles after reset.
+`checker_formal.sv` instantiates the checker (`cross_checker` in `rtl/cross_checker.sv`) on its own and leaves its inputs free, except for assumptions that describe the two signature units, the video timing and the register file as the checker sees them. The properties are proven by k-induction with `smtbmc` and Yices, at depth 32. The induction step closes after 24 cycles, and the base case covers the first 32 cycles after reset.
 
-The clock gates are modelled in `sg13g2_slgcp_1.sv` as a latch and an AND gate, and `formalff -declockgate` turns every gated register into a register with an enable on `clk`, so the proof runs on one clock. The script stops if a latch is left over. It also removes the two assertions in `rtl/checker.sv`, because the job queue bound is assumed here (see below) and the empty-queue pop check is restated in the wrapper.
+The clock gates are modelled in `sg13g2_slgcp_1.sv` as a latch and an AND gate, and `formalff -declockgate` turns every gated register into a register with an enable on `clk`, so the proof runs on one clock. The script stops if a latch is left over. It also removes the two assertions in `rtl/cross_checker.sv`, because the job queue bound is assumed here (see below) and the empty-queue pop check is restated in the wrapper.
 
 Properties
 ----------
