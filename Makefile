@@ -4,6 +4,7 @@ SIGNOFF_CORES ?= 6
 include flow/flow.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
+include tb/unit/unit.mk
 
 SIGNOFF_CONFIG = signoff/scanout_lockstep.toml
 PLACED = $(FLOW_RESULTS)/3_place.odb

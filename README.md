@@ -57,7 +57,7 @@ These were found by bench probes, unit benches, flow runs and reasoning, and are
 - After a resynchronisation, path B begins with the newest settings that path A has taken and path B has not. A unit bench of path B with path A beginning its frames late rendered frames with the previous frame's settings, which shows only when settings change from frame to frame.
 - A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
 - A long stall inside one frame that stays under the late-word limit can leave the read manager still fetching at the next frame start, which then drops that whole frame.
-- The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the paths' own unit benches, which are not committed. The project bench does not reach them.
+- The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the read managers' unit benches (`make unit`, `tb/unit/`), which show both limits exactly and the resynchronisation one word beyond them. The project bench does not reach them.
 - `make eco` runs the router once more than needed: its antenna loop takes `repair_antennas`' result as work done even when it found no violation (r08).
 - A try of the repair that lifted the pixel leaf buffers from up to 400 um stopped after its third routing pass with a Tcl error (`wrong # args` for `foreach`) whose cause was not found (r08, try d).
 - The watchdog for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench.
@@ -75,6 +75,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow into `build/flow`, each stage rerun when the content of its inputs changes |
 | `make signoff` | the flow to GDS, then `signoff run` in full and the project's own checks (hours, outside CI) |
+| `make unit` | the read managers' unit benches at the late-word limits, in CI with `make unit-bad` |
 | `make scan-shift`, `reset-x`, `formal` | scan shift through every chain, the four-state reset simulation, the checker proof |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, pin, orientation, chain and layer checks on the placed design |
