@@ -342,3 +342,128 @@ Test mode
 ---------
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz, the reset synchronisers are bypassed and every clock gate is open. With ``test_mode`` = 1 and ``scan_en`` = 0 the block works as in functional mode, except that both resets act directly on the flip-flops. A pulse on ``rst_reg_n`` then abandons the register access in progress even when no ``clk_reg`` edge falls inside it. That access is never acknowledged, and if the core has not yet taken it, it is never performed. To return to functional mode, both resets must be asserted before ``test_mode`` falls and held for at least two cycles of each clock afterwards, because the flip-flops hold scan data until then.
+
+Revision eco1: telltale signatures on visible pixels
+----------------------------------------------------
+
+Revision eco1 is the base design with one change, made after netlist freeze. The telltale signature of each phase takes only the pixels on which the telltale layer is visible, so the colour of a telltale palette entry with alpha 0 never reaches a line record. Ports, registers, pixel outputs, line records and check latency are as in the base design.
+
+Telltale signature
+~~~~~~~~~~~~~~~~~~
+
+The telltale alpha of a pixel is bits 31:24 of its telltale palette output, which is the palette entry selected by the pixel's index byte. A pixel takes part in its phase's telltale signature exactly when this alpha is nonzero. Its four bytes then enter the CRC as in the base design, in pixel order, and a pixel with alpha 0 adds no byte. The telltale signature of a phase is therefore the CRC-32 of the bytes of that phase's visible telltale pixels.
+
+A disabled telltale layer gives palette output 0, and so does a pixel taken as transparent black after an underflow, so neither adds a byte. A phase in which no pixel has a nonzero telltale alpha gives the CRC of an empty stream, which is 0x00000000. Record word 2 of a line without any visible telltale pixel is therefore 0, and so is word 2 of every line while the telltale layer is disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Code
+     - Pixels taken, in eco1
+   * - base
+     - 0
+     - every pixel of the phase, as in the base design
+   * - graphics
+     - 1
+     - every pixel of the phase, as in the base design
+   * - telltale
+     - 2
+     - the pixels of the phase whose telltale alpha is nonzero
+   * - output
+     - 3
+     - every pixel of the phase, as in the base design
+
+The output signature needs no change, because a telltale alpha of 0 passes the graphics stage's result through unchanged.
+
+Checking in eco1
+~~~~~~~~~~~~~~~~
+
+The checker compares the four record words as in the base design, with the same order and fault fields. A telltale mismatch (``fault_layer`` = 2) means that the two paths differ in which pixels of the phase are visible on the telltale layer, or in the bytes of a visible pixel. Bits 23:0 of a telltale palette entry whose alpha is 0 in both paths' copies can be rewritten at any time, in either path first, without a mismatch. For the same reason, damage to the telltale layer is detected only where it changes which pixels are visible or the bytes of a visible pixel. A corrupted index that selects another entry with alpha 0, or corrupted bits 23:0 of such an entry, changes no record word and gives no fault, and it does not change the pixel output either. This changes the outcome of one pair of requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Telltale palette write and the lanes' read of that palette
+     - The write lands as in the base design. A write that leaves the entry's alpha at 0 gives no mismatch while the other path's copy also has alpha 0. A write that changes a visible entry, or changes its alpha from or to 0, gives a mismatch on every line that the two paths render with different entries, as in the base design.
+
+Revision eco2: signature-queue overflow flag
+--------------------------------------------
+
+Revision eco2 is the base design with one change, made after netlist freeze. A sticky flag in bit 8 of ``STATUS`` records that a signature queue dropped a line record, and bit 8 of ``IRQ_EN`` enables it onto ``fault_irq``. Signatures, line records, the checker and the ports are as in the base design.
+
+Registers in eco2
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 10 50
+
+   * - Address
+     - Register
+     - Bits
+     - Reset
+     - Function
+   * - 0x002
+     - ``STATUS``
+     - 0 ``A_UNDERFLOW``, 1 ``B_UNDERFLOW``, 2 ``A_AXI_ERR``, 3 ``B_AXI_ERR``, 4 ``CFG_ERR``, 5 ``PEND_ERR``, 8 ``Q_OVERFLOW`` (all W1C); 16 ``A_RUN``, 17 ``B_CHECK``, 18 ``A_IDLE``, 19 ``B_IDLE`` (RO)
+     - 0x000C0000
+     - As in the base design. ``Q_OVERFLOW`` is set when either path's signature queue drops a line record.
+   * - 0x003
+     - ``IRQ_EN``
+     - 0 to 5 and 8 as ``STATUS``; 16 ``FAULT``
+     - 0
+     - ``fault_irq`` is high while any ``STATUS`` bit 0 to 5 or 8 and its enable are both set, or ``fault_valid`` and ``FAULT`` are.
+
+Bits 7:6 and 15:9 of both registers stay reserved and read 0. A write to ``IRQ_EN`` sets every enable from its data, so bit 8 must be written with the others.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+One flag serves both queues. ``Q_OVERFLOW`` is set by every line record that a path does not store. That is a record that arrives at a full queue (64 records), and every later record of the same path until its queue has emptied (see `Checking`_). Writing 1 to bit 8 of ``STATUS`` clears the flag, and writing 0 leaves it.
+
+For a record of path A, ``Q_OVERFLOW`` is set in the cycle after the fall of ``pix_de`` at the end of the raster line that produced the record. With ``IRQ_EN.Q_OVERFLOW`` set, ``fault_irq`` rises one cycle later.
+
+Path A's queue is emptied only by ``rst_core_n`` and by the flush when path B starts. With path B disabled nothing reads path A's queue, so the queue fills after 64 lines and then drops every record, and this sets the flag. The same holds when path A is disabled and enabled again without path B, because its queue keeps its records. While the checker runs, path A's queue holds at most ``TRAIL + 1`` records, so the flag is set only if path B stops writing records, and then after the pairing fault for the exceeded bound. The checker reads and removes every record that path B stores, so path B's queue drops no record in operation. Software that wants the flag as an interrupt clears it after ``STATUS.B_CHECK`` reads 1, and then sets ``IRQ_EN.Q_OVERFLOW``.
+
+Requests that meet in eco2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - ``STATUS`` write clearing ``Q_OVERFLOW`` and a dropped record in the same cycle
+     - The flag stays set, as for bits 0 to 5, so a clear never loses a drop.
+   * - Dropped records of both paths in the same cycle
+     - The flag is set. It does not count drops.
+   * - ``STATUS`` write to bits 0 to 5 with bit 8 = 0
+     - Those bits are cleared as written, and ``Q_OVERFLOW`` is kept.
+   * - Path A's queue flush when path B starts
+     - The queue is emptied and the flag is kept.
+   * - Fault log clear (``FAULT.VALID`` or ``OVERRUN``) and ``Q_OVERFLOW``
+     - Each is cleared only by its own bit. A clear of one never changes the other.
+
+Resets in eco2
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``STATUS.Q_OVERFLOW``
+     - ``IRQ_EN.Q_OVERFLOW``
+     - First read after the reset
+   * - ``rst_core_n``
+     - Cleared to 0
+     - Cleared to 0
+     - ``STATUS`` reads 0x000C0000 and ``IRQ_EN`` reads 0, also for a read that was pending across the reset. Both paths are disabled, so no record is dropped before the read.
+   * - ``rst_reg_n``
+     - Kept, and still set by a record dropped during the reset
+     - Kept
+     - Both bits read as before the reset, or 1 in ``STATUS`` bit 8 if a record was dropped meanwhile.

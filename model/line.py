@@ -15,6 +15,7 @@ import crc  # noqa: E402
 
 LAYERS = ("base", "gfx", "tt")
 RECORD_LAYERS = ("base", "gfx", "tt", "out")
+REVISIONS = ("base", "eco1", "eco2")
 
 
 @dataclass
@@ -75,8 +76,16 @@ def layer_words(memory, settings, path, line, starved=None):
     return {layer: starve(words[layer], starved.get(layer, ())) for layer in LAYERS}
 
 
-def lane_signatures(words, colour, word_step, colour_step, phase):
+def visible(words):
+    return words[(words >> 24) != 0]
+
+
+def lane_signatures(words, colour, word_step, colour_step, phase, revision="base"):
     lane = {layer: words[layer][phase::2] for layer in LAYERS}
+
+    # from eco1 the telltale crc takes only pixels with nonzero alpha
+    if revision == "eco1":
+        lane["tt"] = visible(lane["tt"])
     result = {layer: crc.signature(lane[layer], word_step) for layer in LAYERS}
     result["out"] = crc.signature(colour[phase::2], colour_step)
     return result
@@ -86,24 +95,32 @@ def record(even, odd):
     return [odd[layer] << 32 | even[layer] for layer in RECORD_LAYERS]
 
 
-def path_a_line(memory, settings, line, starved=None):
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}, expected one of {', '.join(REVISIONS)}")
+
+
+def path_a_line(memory, settings, line, starved=None, revision="base"):
+    check_revision(revision)
     words = layer_words(memory, settings, "a", line, starved)
     colour = blend.blend_pixels(words["base"], words["gfx"], words["tt"], blend.blend_a)
-    lanes = [lane_signatures(words, colour, crc.path_a_word, crc.path_a_colour, phase) for phase in (0, 1)]
+    lanes = [lane_signatures(words, colour, crc.path_a_word, crc.path_a_colour, phase, revision) for phase in (0, 1)]
     return {"even": colour[0::2], "odd": colour[1::2], "lanes": lanes, "record": record(lanes[0], lanes[1])}
 
 
-def path_b_line(memory, settings, line, starved=None):
+def path_b_line(memory, settings, line, starved=None, revision="base"):
+    check_revision(revision)
     words = layer_words(memory, settings, "b", line, starved)
     colour = blend.blend_pixels(words["base"], words["gfx"], words["tt"], blend.blend_b)
 
     # lane 0 of path b carries the odd phase
-    lanes = [lane_signatures(words, colour, crc.path_b_word, crc.path_b_colour, phase) for phase in (1, 0)]
+    lanes = [lane_signatures(words, colour, crc.path_b_word, crc.path_b_colour, phase, revision) for phase in (1, 0)]
     return {"even": colour[0::2], "odd": colour[1::2], "lanes": lanes, "record": record(lanes[1], lanes[0])}
 
 
-def defining_line(memory, settings, line, path="a"):
+def defining_line(memory, settings, line, path="a", revision="base"):
     # defining blend formula and zlib.crc32 over the byte streams, no parallel steps
+    check_revision(revision)
     words = layer_words(memory, settings, path, line)
     colour = blend.blend_pixels(words["base"], words["gfx"], words["tt"], blend.blend_reference)
     streams = {layer: words[layer].astype("<u4").tobytes() for layer in LAYERS}
@@ -115,6 +132,9 @@ def defining_line(memory, settings, line, path="a"):
         data = streams[layer]
         even = b"".join(data[k:k + size] for k in range(0, len(data), 2 * size))
         odd = b"".join(data[k:k + size] for k in range(size, len(data), 2 * size))
+        if layer == "tt" and revision == "eco1":
+            even = visible(words["tt"][0::2]).astype("<u4").tobytes()
+            odd = visible(words["tt"][1::2]).astype("<u4").tobytes()
         result.append(zlib.crc32(odd) << 32 | zlib.crc32(even))
     return {"even": colour[0::2], "odd": colour[1::2], "record": result}
 
@@ -157,17 +177,19 @@ def main():
     parser.add_argument("--line", type=int, default=0)
     parser.add_argument("--width", type=int, default=2880)
     parser.add_argument("--pixels", type=int, default=4, help="output pixels to print")
+    parser.add_argument("--revision", choices=REVISIONS, default="base")
     args = parser.parse_args()
     if args.width % 16:
         parser.error("width must be a multiple of 16 pixels")
 
     memory, settings = random_scene(args.seed, args.width, args.line + 1)
-    a = path_a_line(memory, settings, args.line)
-    b = path_b_line(memory, settings, args.line)
-    reference = defining_line(memory, settings, args.line)
+    a = path_a_line(memory, settings, args.line, revision=args.revision)
+    b = path_b_line(memory, settings, args.line, revision=args.revision)
+    reference = defining_line(memory, settings, args.line, revision=args.revision)
 
     enabled = " ".join(f"{layer}={int(settings.enables[layer])}" for layer in LAYERS)
-    print(f"seed {args.seed} line {args.line} width {args.width} {enabled}")
+    revision = "" if args.revision == "base" else f" revision {args.revision}"
+    print(f"seed {args.seed} line {args.line} width {args.width} {enabled}{revision}")
     for k in range(min(args.pixels, args.width // 2)):
         print(f"pixel pair {k}: even {int(a['even'][k]):06x} odd {int(a['odd'][k]):06x}")
     for k, layer in enumerate(RECORD_LAYERS):

@@ -1,3 +1,4 @@
+import argparse
 import json
 import os
 import subprocess
@@ -90,16 +91,16 @@ def command(arguments, expect):
     return completed.returncode
 
 
-def check_lines():
+def check_lines(revision):
     show("line reference, path a and path b against the defining blend and zlib.crc32")
     checked = 0
     for seed in range(1, 9):
         width = (2880, 1440, 256, 64, 16)[seed % 5]
         memory, settings = line.random_scene(seed, width, lines=3)
         for number in range(3):
-            a = line.path_a_line(memory, settings, number)
-            b = line.path_b_line(memory, settings, number)
-            reference = line.defining_line(memory, settings, number)
+            a = line.path_a_line(memory, settings, number, revision=revision)
+            b = line.path_b_line(memory, settings, number, revision=revision)
+            reference = line.defining_line(memory, settings, number, revision=revision)
             same = a["record"] == b["record"] == reference["record"]
             same &= all((a[phase] == reference[phase]).all() and (b[phase] == reference[phase]).all()
                         for phase in ("even", "odd"))
@@ -109,11 +110,48 @@ def check_lines():
     # the same starved pixels in both paths still agree, and differ from the clean line
     memory, settings = line.random_scene(3, 256, lines=1)
     starved = {"gfx": set(range(16, 20)), "base": {7}}
-    a = line.path_a_line(memory, settings, 0, starved)
-    b = line.path_b_line(memory, settings, 0, starved)
-    clean = line.path_a_line(memory, settings, 0)
+    a = line.path_a_line(memory, settings, 0, starved, revision)
+    b = line.path_b_line(memory, settings, 0, starved, revision)
+    clean = line.path_a_line(memory, settings, 0, revision=revision)
     require(a["record"] == b["record"] != clean["record"], "starved line records")
     show(f"{checked} lines checked, records and pixels agree: {'PASS' if not failures else 'FAIL'}")
+    show()
+
+
+def check_visible_telltale():
+    show("eco1 telltale signatures on visible pixels")
+    memory, settings = line.random_scene(4, 256, lines=1)
+    settings.enables = {layer: True for layer in line.LAYERS}
+    palette = settings.palette("a", "tt")
+    indices = line.layer_indices(memory, settings, "tt", 0)
+    shown = {int(index) for index in indices if palette[index] >> 24}
+    hidden = {int(index) for index in indices if not palette[index] >> 24}
+    require(bool(shown) and bool(hidden), "eco1 scene uses visible and hidden telltale entries")
+
+    # colour bits of entries with alpha 0 rewritten in path b only
+    settings.palettes["b"]["tt"] = [entry ^ 0x00A5A5A5 if k in hidden else entry for k, entry in enumerate(palette)]
+    for revision, expect_same in (("base", False), ("eco1", True)):
+        a = line.path_a_line(memory, settings, 0, revision=revision)["record"]
+        b = line.path_b_line(memory, settings, 0, revision=revision)["record"]
+        words = [name for name, x, y in zip(line.RECORD_LAYERS, a, b) if x != y]
+        show(f"{revision}: hidden entries rewritten in path b, {len(hidden)} indices in use, "
+             f"records differ in: {', '.join(words) or 'none'}")
+        require((a == b) == expect_same, f"{revision} record with hidden telltale entries rewritten")
+
+    # a visible entry rewritten in path b still gives a telltale mismatch
+    settings.palettes["b"]["tt"] = [entry ^ 0x00010000 if k == min(shown) else entry for k, entry in enumerate(palette)]
+    a = line.path_a_line(memory, settings, 0, revision="eco1")["record"]
+    b = line.path_b_line(memory, settings, 0, revision="eco1")["record"]
+    require(a[2] != b[2], "eco1 visible telltale entry rewritten")
+    show(f"eco1: visible entry {min(shown)} rewritten in path b, telltale words differ: {a[2] != b[2]}")
+
+    # no visible pixel leaves the telltale word at the crc of an empty stream
+    settings.palettes["b"]["tt"] = list(palette)
+    settings.enables["tt"] = False
+    a = line.path_a_line(memory, settings, 0, revision="eco1")["record"]
+    b = line.path_b_line(memory, settings, 0, revision="eco1")["record"]
+    require(a[2] == b[2] == 0, "eco1 telltale word with the layer disabled")
+    show(f"eco1: telltale layer disabled, telltale word a {a[2]:016x} b {b[2]:016x}")
     show()
 
 
@@ -137,9 +175,17 @@ def check_requests():
 
 
 def main():
+    parser = argparse.ArgumentParser(description="reference model checks and fetch sweeps")
+    parser.add_argument("--revision", choices=line.REVISIONS, default="base")
+    args = parser.parse_args()
     OUTPUT.mkdir(parents=True, exist_ok=True)
+    if args.revision != "base":
+        show(f"revision {args.revision}")
+        results["revision"] = args.revision
 
-    check_lines()
+    check_lines(args.revision)
+    if args.revision == "eco1":
+        check_visible_telltale()
     check_requests()
 
     # proofs, and each proof shown to fail on a wrong formula
@@ -192,8 +238,8 @@ def main():
     starved = starved_run["lines"][1]["starved"]
     memory, settings = line.random_scene(5, fetch.NOMINAL.width, lines=1)
     settings.enables = {layer: True for layer in line.LAYERS}
-    clean = line.path_a_line(memory, settings, 0)["record"]
-    hit = line.path_a_line(memory, settings, 0, starved)["record"]
+    clean = line.path_a_line(memory, settings, 0, revision=args.revision)["record"]
+    hit = line.path_a_line(memory, settings, 0, starved, args.revision)["record"]
     changed = [name for name, before, after in zip(line.RECORD_LAYERS, clean, hit) if before != after]
     counts = ", ".join(f"{layer} {len(pixels)}" for layer, pixels in starved.items())
     show(f"path a at latency {limits[0] + 1}, raster line 1: starved pixels {counts}; "
@@ -226,8 +272,9 @@ def main():
     for path, result in zip("ab", chosen):
         show(f"pixels_per_cycle path_{path} {result['pixels_per_cycle']:.3f}")
 
-    (OUTPUT / "results.json").write_text(json.dumps(results, indent=1))
-    show(f"results written to {OUTPUT / 'results.json'}")
+    name = "results.json" if args.revision == "base" else f"results_{args.revision}.json"
+    (OUTPUT / name).write_text(json.dumps(results, indent=1))
+    show(f"results written to {OUTPUT / name}")
     if failures:
         show(f"{len(failures)} checks failed: " + "; ".join(failures))
         return 1
