@@ -346,7 +346,7 @@ In shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz, th
 Revision eco1: telltale signatures on visible pixels
 ----------------------------------------------------
 
-Revision eco1 is the base design with one change, made after netlist freeze. The telltale signature of each phase takes only the pixels on which the telltale layer is visible, so the colour of a telltale palette entry with alpha 0 never reaches a line record. Ports, registers, pixel outputs, line records and check latency are as in the base design.
+Revision eco1 is the base design with one change, made after netlist freeze. The telltale signature of each phase takes only the pixels on which the telltale layer is visible, so the colour of a telltale palette entry with alpha 0 never reaches a line record. Ports, registers, pixel outputs, the layout of the line records and check latency are as in the base design. Only the value of record word 2 changes.
 
 Telltale signature
 ~~~~~~~~~~~~~~~~~~
@@ -379,7 +379,7 @@ The output signature needs no change, because a telltale alpha of 0 passes the g
 Checking in eco1
 ~~~~~~~~~~~~~~~~
 
-The checker compares the four record words as in the base design, with the same order and fault fields. A telltale mismatch (``fault_layer`` = 2) means that the two paths differ in which pixels of the phase are visible on the telltale layer, or in the bytes of a visible pixel. Bits 23:0 of a telltale palette entry whose alpha is 0 in both paths' copies can be rewritten at any time, in either path first, without a mismatch. For the same reason, damage to the telltale layer is detected only where it changes which pixels are visible or the bytes of a visible pixel. A corrupted index that selects another entry with alpha 0, or corrupted bits 23:0 of such an entry, changes no record word and gives no fault, and it does not change the pixel output either. This changes the outcome of one pair of requests.
+The checker compares the four record words as in the base design, with the same order and fault fields. A telltale mismatch (``fault_layer`` = 2) means that the two paths differ in the number of visible telltale pixels of the phase, or in the bytes of the visible pixels taken in pixel order. The signature holds no pixel position, so visible pixels that the two paths place at different columns with the same bytes in the same order give equal telltale words, and the difference is logged on the output word (``fault_layer`` = 3) where it changes an output pixel. Bits 23:0 of a telltale palette entry whose alpha is 0 in both paths' copies can be rewritten at any time, in either path first, without a mismatch. For the same reason, the telltale word detects damage to the telltale layer only where it changes the bytes of the visible pixels in pixel order. Damage that only moves visible pixels within the phase is detected by the output word alone. A corrupted index that selects another entry with alpha 0, or corrupted bits 23:0 of such an entry, changes no record word and gives no fault, and it does not change the pixel output either. This changes the outcome of one pair of requests.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +393,7 @@ The checker compares the four record words as in the base design, with the same 
 Revision eco2: signature-queue overflow flag
 --------------------------------------------
 
-Revision eco2 is the base design with one change, made after netlist freeze. A sticky flag in bit 8 of ``STATUS`` records that a signature queue dropped a line record, and bit 8 of ``IRQ_EN`` enables it onto ``fault_irq``. Signatures, line records, the checker and the ports are as in the base design.
+Revision eco2 is the base design with one change, made after netlist freeze. A sticky flag in bit 8 of ``STATUS`` records that a signature queue dropped a line record, and bit 8 of ``IRQ_EN`` enables it onto ``fault_irq``. Signatures, line records, the checker and the ports are as in the base design, or as in revision eco1 on a part that carries both changes.
 
 Registers in eco2
 ~~~~~~~~~~~~~~~~~
@@ -427,7 +427,7 @@ One flag serves both queues. ``Q_OVERFLOW`` is set by every line record that a p
 
 For a record of path A, ``Q_OVERFLOW`` is set in the cycle after the fall of ``pix_de`` at the end of the raster line that produced the record. With ``IRQ_EN.Q_OVERFLOW`` set, ``fault_irq`` rises one cycle later.
 
-Path A's queue is emptied only by ``rst_core_n`` and by the flush when path B starts. With path B disabled nothing reads path A's queue, so the queue fills after 64 lines and then drops every record, and this sets the flag. The same holds when path A is disabled and enabled again without path B, because its queue keeps its records. While the checker runs, path A's queue holds at most ``TRAIL + 1`` records, so the flag is set only if path B stops writing records, and then after the pairing fault for the exceeded bound. The checker reads and removes every record that path B stores, so path B's queue drops no record in operation. Software that wants the flag as an interrupt clears it after ``STATUS.B_CHECK`` reads 1, and then sets ``IRQ_EN.Q_OVERFLOW``.
+With path B disabled, path A's queue is emptied only by ``rst_core_n`` and by the flush when path B starts. With path B disabled nothing reads path A's queue, so the queue fills after 64 lines and then drops every record, and this sets the flag. The same holds when path A is disabled and enabled again without path B, because its queue keeps its records. While the checker runs and path B writes a record for every line that path A does, path A's queue holds at most ``TRAIL + 1`` records. The flag is set only when path A writes ``65 - TRAIL`` or more records in a row while path B writes none, and then after the pairing fault for the exceeded bound. This happens when path B stops writing records, and when path B drops a frame in which a commit raises ``V_ACTIVE`` by ``65 - TRAIL`` lines or more (see `Fetch`_). The checker reads and removes every record that path B stores, so path B's queue drops no record in operation. Software that wants the flag as an interrupt clears it after ``STATUS.B_CHECK`` reads 1, and then sets ``IRQ_EN.Q_OVERFLOW``.
 
 Requests that meet in eco2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,7 +439,7 @@ Requests that meet in eco2
    * - Requests
      - Outcome
    * - ``STATUS`` write clearing ``Q_OVERFLOW`` and a dropped record in the same cycle
-     - The flag stays set, as for bits 0 to 5, so a clear never loses a drop.
+     - The flag stays set, so a clear never loses a drop. The core performs a register access in one ``clk_core`` cycle between the rise of ``reg_req`` and the rise of ``reg_ack``, so the order of a ``STATUS`` read or clear whose handshake spans the cycle that sets the flag is free. Such a read returns bit 8 as 0 or 1, and such a clear leaves the flag at 0 or 1. An access whose ``reg_req`` rises after that cycle sees the flag set (a read returns 1, a clear clears it), and one whose ``reg_ack`` rises before that cycle does not.
    * - Dropped records of both paths in the same cycle
      - The flag is set. It does not count drops.
    * - ``STATUS`` write to bits 0 to 5 with bit 8 = 0
@@ -462,8 +462,8 @@ Resets in eco2
    * - ``rst_core_n``
      - Cleared to 0
      - Cleared to 0
-     - ``STATUS`` reads 0x000C0000 and ``IRQ_EN`` reads 0, also for a read that was pending across the reset. Both paths are disabled, so no record is dropped before the read.
+     - A read pending across the reset is performed after it and returns ``STATUS`` = 0x000C0000 and ``IRQ_EN`` = 0. A write pending across the reset is performed after it (see `Requests that meet`_), so a pending ``IRQ_EN`` write sets bit 8 from its data before the next read. No record is dropped before path A is enabled again.
    * - ``rst_reg_n``
-     - Kept, and still set by a record dropped during the reset
-     - Kept
-     - Both bits read as before the reset, or 1 in ``STATUS`` bit 8 if a record was dropped meanwhile.
+     - Kept. It is still set by a record dropped during the reset, and a ``STATUS`` write that the core had taken before the reset still clears it.
+     - Kept, or as written by an ``IRQ_EN`` write that the core had taken before the reset.
+     - Both bits read as the last write that the core performed left them, with ``STATUS`` bit 8 = 1 if a record was dropped after that write. Whether the core had taken the write in progress at the reset is not visible at the pins, so both outcomes are correct for it.
