@@ -53,8 +53,8 @@ First review
    * - DR-8
      - SRAM clock-to-output at the slow corner leaves about 0.6 ns of the period, and SRAM input hold of up to 1.03 ns would need many delay cells with a late SRAM clock.
      - medium
-     - SRAM clocks from taps 0.3 to 0.4 ns early, read data captured in the channel rows, channels of about 70 um.
-     - placed timing at the slow corner, then the clock-tree run with SRAM local skew measured
+     - SRAM clocks from early taps, read data captured in the channel rows, channels of about 70 um. The first window of 0.3 to 0.4 ns was replaced by 0.5 to 1.2 ns, derived from the macros' Liberty figures and r07's routed paths (Plan, SRAM clock lead).
+     - placed timing at the slow corner, the clock report's SRAM lead items, and sign-off hold at the SRAM inputs
    * - DR-9
      - Leaving scan shift with the resets high started functional mode from scan data.
      - medium
@@ -129,7 +129,7 @@ Every case below held for the plan as it stood, and the plan was changed before 
 Revisions eco1 and eco2
 -----------------------
 
-The two late revisions of the interface specification were reviewed against the requirements and the specification alone, in the same way. Every case below holds for the revision sections as written. The bench runs named here are not yet written, so none of them has been run.
+The two late revisions of the interface specification were reviewed against the requirements and the specification alone, in the same way. Every case below holds for the revision sections as written. Each revision's bench has one run of its own (``telltale`` in eco1, ``queue_flag`` in eco2), since the sign-off bench takes at most twelve runs and the base uses eleven. The last column says what of each case those runs cover and what is left.
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +144,29 @@ The two late revisions of the interface specification were reviewed against the 
      - Revision eco1 at ``H_ACTIVE`` = 16 over a black base with graphics disabled. Path A's telltale palette holds entry 5 = 0xFFFF0000 and entry 6 = 0x00FF0000, and path B's copy holds them the other way round, as while software moves a telltale by rewriting both entries. The index line selects 5 at pixel 0, 6 at pixel 2 and entry 0 (0x00000000) elsewhere. Both paths take the same four bytes into the even telltale signature (0x9F62CDE3), so word 2 matches and the fault is logged with ``fault_layer`` = 3. The base design logs it on layer 2 (0x851BB016 against 0x0E3F02D9). A path A fault that shifts the telltale index stream along a line behaves the same way. The specification says that a telltale mismatch means the paths differ in which pixels are visible, and that such damage is detected on the telltale layer.
      - medium
      - The section Checking in eco1 states that the telltale signature holds no pixel position, and that visible pixels moved within the phase are detected by the output word alone. The enable term stays as the requirement defines it.
-     - eco1 bench run ``telltale_move``
+     - eco1 run ``telltale``: swapping two visible entries moves a pixel within its phase, and eco1 logs layer 3 where the base logs layer 2
    * - DR-21
      - The opening of revision eco1 says that line records are as in the base design. With the telltale layer disabled and ``H_ACTIVE`` = 16, record word 2 is 0x190A55AD in both halves in the base design and 0 in eco1, as the same section later states.
      - low
      - The opening names the layout of the line records as unchanged and says that only the value of word 2 changes.
-     - eco1 bench run ``telltale_disabled``
+     - not covered at the ports: record word 2 is not visible there, so the run ``telltale`` checks only that both paths agree on lines without a visible telltale pixel
    * - DR-22
      - Revision eco2 with path B checking at ``TRAIL`` = 1 and ``V_ACTIVE`` = 540. Port B is stalled for more than a frame, and a commit of ``V_ACTIVE`` = 1080 takes effect in the frame that path B drops. Path B renders that frame with 540 lines, so path A writes 540 records in a row that nothing reads, its queue passes 64 records and ``Q_OVERFLOW`` is set while ``STATUS.B_CHECK`` is 1 and no hardware has failed. The section Overflow flag says that path A's queue then holds at most ``TRAIL + 1`` records and that the flag is set only if path B stops writing records. It also says that the queue is emptied only by ``rst_core_n`` and the flush, whereas with the checker running the checker empties it.
      - medium
      - The section Overflow flag gives the condition as ``65 - TRAIL`` or more path A records in a row with no path B record, names both causes, and limits the emptying rule to path B disabled.
-     - eco2 bench run ``overflow_resync``
+     - not covered: no run drops a frame in path B while a commit raises ``V_ACTIVE``
    * - DR-23
      - A ``STATUS`` write of 0x100 that the core has taken when ``rst_reg_n`` is asserted still lands, as the base section Requests that meet requires, so the first read after the reset returns bit 8 = 0. The eco2 reset table says that both bits read as before the reset, and the same holds for an ``IRQ_EN`` write. An ``IRQ_EN`` write of 0x100 pending across ``rst_core_n`` is performed after the reset, so the next read returns 0x100 where the table says 0.
      - medium
      - The table rows for both resets follow the base rules for an access in progress or pending at the reset, and state that either outcome is correct for a write in progress at ``rst_reg_n``.
-     - eco2 bench runs ``overflow_reset_reg`` and ``overflow_reset_core``, with a ``STATUS`` or ``IRQ_EN`` write in flight at the reset and a read in the first ``clk_reg`` cycle after it ends
+     - eco2 run ``queue_flag``: a register-clock reset with a clear in flight, a drop during the reset, a ``STATUS`` read pending across a core reset and an ``IRQ_EN`` write pending across a second one
    * - DR-24
      - With path B disabled, path A drops a record on every line. A ``STATUS`` write of 0x100 whose ``reg_req`` rises a few cycles before the fall of ``pix_de`` is performed by the core in a cycle that is not visible at the pins, before, in or after the cycle that sets the flag. The flag after the acknowledge is 0 or 1, and a read in the same window returns either value. The specification gives only the same-cycle outcome, and it refers that outcome to a rule for bits 0 to 5 that the base sections do not contain.
      - low
      - The first row of Requests that meet in eco2 drops the reference to bits 0 to 5 and states that the order of a spanning read or clear against a drop is free, with the outcome of accesses wholly before or after the set cycle.
-     - eco2 bench run ``overflow_clear``, sweeping the write and a read across the fall of ``pix_de``
+     - eco2 run ``queue_flag``: 18 clears swept across the drop cycle, three of them in that cycle. A read swept across it is not covered
    * - DR-25
      - A part that carries both changes, which the requirements allow because eco1 ships pending approval and eco2 is for the next stepping. Revision eco2 says that signatures and line records are as in the base design, which contradicts revision eco1's record word 2 on that part (0 on a line without a visible telltale pixel).
      - low
      - The opening of revision eco2 refers signatures and line records to revision eco1 on a part that carries both changes.
-     - eco1 bench runs repeated on the netlist with both changes
+     - not covered: no part with both changes is built

@@ -41,3 +41,38 @@ eco-synth: eco-src
 # counts against the base, which must have been synthesised first
 eco-count:
 	cd $(ECO_ROOT) && python3 eco/stat_diff.py build/eco/base $(ECO_BUILD) top $(ECO_MODULES)
+
+# the bench on the revision's sources, built as the sign-off builds it. the clock gate takes the model of the
+# formal checks, because verilator cannot read the kit's udp
+ECO_SIM = $(ECO_BUILD)/sim
+ECO_SRAM_MODELS = $(foreach model,1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal \
+  2P_512x32_c2_bm_bist 1P_256x32_c2_bm_bist 1P_256x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_$(model).v)
+ECO_DESIGN = python3 -c "import json; d = json.load(open('$(ECO_ROOT)/$(ECO_SRC)/design.json')); print($(1))"
+ECO_BENCH_DEFINES ?=
+ECO_RUN_SECONDS ?= 120
+
+.PHONY: eco-bench eco-sim
+
+eco-bench: eco-src
+	cd $(ECO_ROOT) && rm -rf $(ECO_SIM) && mkdir -p $(ECO_SIM)
+	cd $(ECO_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(ECO_BENCH_DEFINES) \
+	  --x-initial unique --x-assign unique -j 3 --Mdir $(ECO_SIM)/obj -o bench \
+	  --top-module $$($(call ECO_DESIGN,d['bench']['top'])) $(ECO_SRAM_MODELS) tests/formal/sg13g2_slgcp_1.sv \
+	  $$($(call ECO_DESIGN,' '.join(d['files'] + d['bench']['files']))) > $(ECO_SIM)/build.log 2>&1
+
+# every run of design.json, or those named in ECO_RUNS, with the first clock's period as the sign-off adds it.
+# a run passes when its last line is BENCH PASS
+eco-sim: eco-bench
+	cd $(ECO_ROOT) && period=$$($(call ECO_DESIGN,d['clocks'][0]['period_ns'])) && \
+	  $(call ECO_DESIGN,'\n'.join(d['bench']['plusargs'])) | \
+	  while read -r args; do \
+	    case " $(ECO_RUNS) " in "  ") ;; *" $${args#+test=} "*) ;; *) continue ;; esac; \
+	    name=$$(echo $$args | tr -d + | tr ' ' ,); \
+	    timeout $(ECO_RUN_SECONDS) $(ECO_SIM)/obj/bench +verilator+seed+1 $$args +period_ns=$$period > $(ECO_SIM)/$$name.log 2>&1; \
+	    if grep -q 'BENCH FAIL' $(ECO_SIM)/$$name.log || ! grep -v '^- ' $(ECO_SIM)/$$name.log | tail -1 | grep -qx 'BENCH PASS'; \
+	    then echo "FAIL $$name"; else echo "PASS $$name"; fi; \
+	  done | tee $(ECO_SIM)/summary.txt
+	cd $(ECO_ROOT) && echo "$(ECO_REV): $$(grep -c ^PASS $(ECO_SIM)/summary.txt) of $$(wc -l < $(ECO_SIM)/summary.txt) runs pass" && \
+	  ! grep -q ^FAIL $(ECO_SIM)/summary.txt
