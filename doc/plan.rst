@@ -172,9 +172,144 @@ Clocks and resets
 
 ``clk_core`` enters at the southwest corner and must reach the north and east port registers across the whole die. A buffered trunk is placed from the pin toward the die centre, and the tree is balanced below it so that every register lies within 3.0 ns of insertion delay and 0.6 ns of skew at the slow corner. Port budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them, but the port registers of each interface must stay within 0.5 ns of that mean. The trunk is routed on Metal4 and Metal5 with double width and spacing. ``clk_reg`` drives only ``reg_port`` and has a short local tree at the southwest.
 
-An SRAM's clock-to-output at the slow corner is 6.6 ns for the two-port 512 x 32 and about 5.2 ns for the others, against the 8.417 ns period, and its input hold is up to 1.03 ns. Each macro's clock is therefore taken from a tap 0.3 to 0.4 ns ahead of the registers around it, which its negative input setup allows, and its read data is captured in the channel rows directly below its pins.
+An SRAM's clock-to-output at the slow corner is 6.6 ns for the two-port 512 x 32 and about 5.2 ns for the others, against the 8.417 ns period, and its input hold is up to 1.03 ns. Each macro's clock is therefore taken from a tap ahead of the registers around it, by 0.5 to 1.2 ns at the slow corner with 0.85 ns as the aim (see `SRAM clock lead`_), and its read data is captured in the channel rows directly below its pins.
 
 Every register bank with an enable is clock-gated through ``clock_gate``, whose test enable is ``scan_en``. The two clocks meet only in the register handshake, which passes a request, an acknowledge and a busy level through two-flop synchronisers and moves address, data and read data as held, qualified words.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead of a macro is the mean clock arrival at the registers that feed and capture it minus the arrival at its clock pin, both taken midway between early and late, as the clock report measures it. A larger lead moves the macro's capture and launch earlier. Its input paths lose setup slack and gain hold slack by the same amount, and its read data paths gain setup slack and lose hold slack. The lead is therefore bounded from below by input hold and read data setup, and from above by input setup and read data hold.
+
+The kit's Liberty views give the following figures. Setup and hold are the worst of rise and fall at a clock slew of 0.06 ns. The read delay is taken at 10 fF, and its lowest value at 1.4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - 2P 512 x 32
+     - 1P 256 x 32
+     - 1P 256 x 64
+   * - Read clock-to-output, slow
+     - 6.60
+     - 5.18
+     - 5.20
+   * - Read clock-to-output, fast, lowest
+     - 2.37
+     - 1.85
+     - 1.86
+   * - Data input hold, slow, data slew 0.35 to 0.03 ns
+     - 0.74 to 1.03
+     - 0.61 to 0.90
+     - 0.77 to 1.05
+   * - Address hold, slow, same slews
+     - 0.58 to 0.88
+     - 0.58 to 0.88
+     - 0.58 to 0.88
+   * - Data input setup, slow, same slews
+     - -0.85 to -0.57
+     - -0.74 to -0.45
+     - -0.82 to -0.53
+   * - Enable and write-enable setup, slow, same slews
+     - 0.42 to 0.69
+     - 0.42 to 0.69
+     - 0.42 to 0.69
+
+Hold grows with the clock slew and falls as the data edge slows, so a strong driver next to the pin is the worst case. Almost every flop is ``sg13g2_sdfrbpq_1`` after scan replacement, with a clock-to-Q of 0.34 to 0.42 ns at the slow corner and 0.16 to 0.19 ns at the fast corner, a setup of 0.34 ns (slow) and a hold of -0.10 ns (fast). ``sg13g2_dfrbpq_1`` is about 0.04 ns faster and is not left in the netlist. With the 0.05 ns hold and 0.25 ns setup uncertainty and the 5% derate, these figures alone bound the lead at the slow corner as follows. They leave out the wires, the derate on the clock branches and the spread of the registers around their mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound at the slow corner (ns)
+     - 2P 512 x 32
+     - 1P 256 x 32
+     - 1P 256 x 64
+   * - Lowest lead at which a data input meets hold without delay cells
+     - 0.76
+     - 0.63
+     - 0.78
+   * - Lowest lead for read data setup
+     - -0.90
+     - -2.39
+     - -2.36
+   * - Highest lead for read data hold (fast corner, scaled)
+     - 4.28
+     - 3.38
+     - 3.39
+
+Input hold binds at the slow corner. The same inputs need 0.64 ns at the typical corner and 0.54 ns at the fast corner, scaled to the slow lead.
+
+The paths themselves were measured on the routed database of run r07 (``build/r07/results/ihp-sg13g2/scanout_lockstep/base/6_final.odb``) with the sign-off extraction of each corner (``build/signoff/full/parasitics/*.spef``) and the functional constraints (``constraints/func.sdc``), with the derate and reconvergence pessimism removal. The worst setup and hold slack into every timed input (818 pins) and out of every read data pin was taken at the three corners. This reproduces the sign-off hold misses of -0.167 ns at the slow corner at ``A_DIN[21]`` of path A's index FIFO and -0.082 ns at the fast corner at ``B_ADDR[5]`` of path B's base FIFO 0. Against this extraction the taps lead by 0.016 to 0.602 ns at the slow corner, where the flow's own extraction gave 0.027 to 0.580 ns. A change of d in the slow lead is a change of 0.714 d at the typical corner and 0.536 d at the fast corner, which are the slopes of the measured leads over the 16 macros. Each slack was converted to the slow lead at which it reaches zero, and a macro's bounds are the tightest over its pins and corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Lead in r07
+     - Lowest, inputs as routed
+     - Lowest, input hold repaired
+     - Highest
+   * - 2P 512 x 32
+     - 6
+     - 0.016 to 0.602
+     - 0.62
+     - -0.22
+     - 3.79
+   * - 1P 256 x 32
+     - 8
+     - 0.248 to 0.484
+     - 0.39
+     - -1.25
+     - 3.21
+   * - 1P 256 x 64
+     - 2
+     - 0.397 to 0.408
+     - 0.33
+     - -1.08
+     - 3.24
+   * - All
+     - 16
+     - 0.016 to 0.602
+     - 0.62
+     - -0.22
+     - 3.21
+
+Without added delay the inputs need 0.05 to 0.62 ns depending on the macro, because the wires and edges of each input differ. The highest of these is the hold of ``A_DIN[21]`` of path A's index FIFO at the slow corner. That input is driven through an ``sg13g2_buf_16`` with a 0.13 ns edge, at which the macro's hold is 0.94 ns, from a register whose clock arrives early among the registers around the macro. With input hold repaired, the bottom is the read data setup of path A's base FIFO 1 (+0.825 ns at ``B_DOUT[9]`` at a lead of 0.601 ns). The top is the read data hold of the palettes at the fast corner, and input setup never binds (5.27 ns or more at the slow corner).
+
+Hold repair can lower the bottom of the window from 0.62 ns to -0.22 ns. The setup it costs is no limit, because every input keeps over 5 ns, and the cost is cells in the channels. The SRAM inputs of r07 carry delay cells on only 2 of their 1,022 connected pins. The delay that r07's inputs would need is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead at the slow corner (ns)
+     - Inputs that need hold delay
+     - Largest delay at the slow corner (ns)
+   * - 0.2
+     - 67
+     - 0.42
+   * - 0.3
+     - 19
+     - 0.32
+   * - 0.35
+     - 13
+     - 0.27
+   * - 0.4
+     - 9
+     - 0.22
+   * - 0.5
+     - 7
+     - 0.12
+   * - 0.6
+     - 1
+     - 0.02
+   * - 0.7
+     - 0
+     - 0
+
+The clock report checks the lead at the slow corner against 0.5 to 1.2 ns, and the tree aims at 0.85 ns. At 0.5 ns the data paths of r07 need at most 0.12 ns of delay on 7 inputs, an input driven straight from a register beside its pin needs at most 0.28 ns, and the read data keeps at least 0.72 ns of setup slack. At 1.2 ns the read data keeps at least 1.08 ns of hold slack at the fast corner. In r07 the taps landed from 0.33 ns below to 0.25 ns above their aim, and that spread about 0.85 ns stays inside the window. The earlier window of 0.3 to 0.4 ns lay below the lead at which the inputs meet hold on their own, and the inputs depended on their wires and edges for hold.
+
+The following was not measured. The bounds hold for the data paths of r07 with only the lead moved. A new tree also changes the tap's wire and slew, the derate on its branch, the reconvergence credit and the arrivals of the registers around it, and a slower clock edge raises the macro's hold (by about 0.04 ns at 0.19 ns of clock slew). Whether the tree offers nets 0.85 ns early within the taps' reach, mainly at the east edge, was not tried. Only functional mode was analysed, with neither the shift constraints nor the tied BIST ports, and the ECO databases of r07 were not examined. The extraction left 840 drivers unannotated, which were not identified.
 
 Test
 ----
