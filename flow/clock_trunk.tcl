@@ -30,6 +30,32 @@ foreach iterm [$root getITerms] {
 }
 utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins wait for their taps"
 
+# double width and spacing on Metal4 and Metal5, for the trunk and the long tree nets
+set ndr [$block findNonDefaultRule clock_trunk]
+if { $ndr eq "NULL" } {
+  set widths {}
+  set gaps {}
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] ne "ROUTING" } {
+      continue
+    }
+    set scale [expr {[$layer getName] in {Metal4 Metal5} ? 2 : 1}]
+    lappend widths [$layer getName] [expr {$scale * [ord::dbu_to_microns [$layer getWidth]]}]
+    lappend gaps [$layer getName] [expr {$scale * [ord::dbu_to_microns [$layer getSpacing]]}]
+  }
+  create_ndr -name clock_trunk -width $widths -spacing $gaps
+  set ndr [$block findNonDefaultRule clock_trunk]
+}
+
+
+if { $::env(CLOCK_TREE_ROOT) eq "port" } {
+  # the builder balances gated branches only when it traces them from the root itself
+  set ::clock_tap [$root getName]
+  set ::env(CTS_ARGS) $::env(CLOCK_TREE_ARGS)
+  utl::info FLW 952 "clock tree from the port net [$root getName]"
+  return
+}
+
 # route of the trunk
 # East along the south band, clear of the macro columns, then north up the centre line.
 set pin_box [$port getBBox]
@@ -66,23 +92,6 @@ for { set index 0 } { $index <= $segments } { incr index } {
 }
 
 # buffers and nets
-# double width and spacing on Metal4 and Metal5, where the trunk runs
-set ndr [$block findNonDefaultRule clock_trunk]
-if { $ndr eq "NULL" } {
-  set widths {}
-  set gaps {}
-  foreach layer [$tech getLayers] {
-    if { [$layer getType] ne "ROUTING" } {
-      continue
-    }
-    set scale [expr {[$layer getName] in {Metal4 Metal5} ? 2 : 1}]
-    lappend widths [$layer getName] [expr {$scale * [ord::dbu_to_microns [$layer getWidth]]}]
-    lappend gaps [$layer getName] [expr {$scale * [ord::dbu_to_microns [$layer getSpacing]]}]
-  }
-  create_ndr -name clock_trunk -width $widths -spacing $gaps
-  set ndr [$block findNonDefaultRule clock_trunk]
-}
-
 set sinks [$root getITerms]
 set net $root
 $net setNonDefaultRule $ndr

@@ -80,6 +80,12 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/post_global_place.tcl
 # clock tree
 # own trunk of sg13g2_buf_16 from the southwest pin to the die centre, along the south band
 export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/clock_trunk.tcl
+# The builder works from the port, since it balances the gated branches only when it traces
+# them itself. With the own trunk of r07 the gates were moved afterwards, and 46 of 84 stayed
+# off target.
+export CLOCK_TREE_ROOT ?= port
+export CLOCK_TREE_RECENTRE ?= 0
+export CLOCK_WIDE_LENGTH = 200
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_BAND_Y = 80
 export CLOCK_TRUNK_SPACING = 600
@@ -93,16 +99,20 @@ export CTS_BUF_DISTANCE = 300
 # flow's own options. The trunk carries its own rule, so the builder adds none.
 export CLOCK_TREE_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -balance_levels -apply_ndr none
+  -balance_levels -apply_ndr none -repair_clock_nets
 # timing is repaired in the hook, against port delays that follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts.tcl
 # clock gates and SRAM clock pins are moved between tree nets by their arrival at the slow
-# corner, where the SRAM clocks lead their registers by 0.3 to 0.4 ns (DR-8)
+# corner
 export CLOCK_TAP_CORNER = slow
 export CLOCK_TAP_TOLERANCE = 0.045
-export CLOCK_TAP_REACH = 400
-export CLOCK_SRAM_LEAD = 0.35
+# gates stay where the builder hangs them, unless a reach is given
+export CLOCK_TAP_REACH = 0
+# The lead window of 0.5 to 1.2 ns is derived in the plan from the macros' hold and read
+# timing, so the taps aim at its middle with a tolerance of a fifth of its width.
+export CLOCK_SRAM_LEAD = 0.85
+export CLOCK_SRAM_TOLERANCE = 0.14
 export CLOCK_SRAM_BUFFER = sg13g2_buf_8
 # The SRAM taps look further for an early net than the gates, since the tree near the east
 # FIFOs branches only late. At 800 um the tap wires added to the crowding at the mouths of
@@ -130,3 +140,31 @@ export SRAM_DIODE_CELL = sg13g2_antennanp
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # plain fill, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# detailed routing
+# Early leaves are lifted ahead of the detailed router to within CLOCK_TRIM_SKEW of the latest
+# register at global route. On r07's placement with the tree from the port, this took the
+# registers' spread at global route from 0.57 to 0.40 ns with 881 buffers (run r10).
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/clock_trim.tcl
+export CLOCK_TRIM_BUFFER = sg13g2_buf_4
+export CLOCK_TRIM_SKEW = 0.40
+export CLOCK_TRIM_ROUNDS = 3
+
+# repair
+# Hold is repaired at every corner that sign-off checks, on the flow's own extraction of the
+# routed database. Sign-off's slow and fast corners take the nominal capacitance 12% up and down,
+# and the same scale brings the flow's extraction to exactly sign-off's figures on r07. The margins
+# cover what changes after the repair, the new nets being timed on estimated wire until they are
+# routed (r08: 0.05 ns of hold margin left 0.048 ns at sign-off).
+export REPAIR_CORNERS = slow typ fast
+export REPAIR_CAP_SCALE = slow 1.12 typ 1 fast 0.88
+export REPAIR_SETUP_MARGIN = 0.05
+export REPAIR_HOLD_MARGIN = 0.05
+export REPAIR_SLEW_MARGIN = 15
+export REPAIR_CAP_MARGIN = 15
+export REPAIR_BUFFER = sg13g2_buf_4
+# register clock pins over this slew at any corner get a buffer of their own
+export REPAIR_CLOCK_SLEW = 0.15
+export REPAIR_CLOCK_BUFFER = sg13g2_buf_4
+# SRAM inputs are buffered from here, below their 0.595 ns limit
+export REPAIR_SRAM_SLEW = 0.5

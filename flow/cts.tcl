@@ -237,6 +237,88 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 958 "clock nets over the fanout limit: $split buffers added"
 
+# buffers beside their loads
+# Where a branch point of the tree falls on a macro, the builder moves its buffer to the macro's
+# edge, and the nets below it then cross the macro column. Each tree buffer is moved to the
+# centre of its loads, deepest first, and out of any macro to the nearest edge, so that no
+# level carries the whole distance in one wire.
+proc outside_macros { x y macros } {
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set choices [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $choices] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+if { $::env(CLOCK_TREE_RECENTRE) } {
+  set halo [expr {round(2 * [[[lindex [$block getRows] 0] getSite] getHeight])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set depth {}
+  set pending [list [list [$block findNet $::clock_tap] 0]]
+  while { $pending ne {} } {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set next [[$inst findITerm X] getNet]
+      if { $next eq "NULL" } {
+        continue
+      }
+      if { [string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]] } {
+        lappend depth [list $inst $level]
+      }
+      lappend pending [list $next [expr {$level + 1}]]
+    }
+  }
+  set moved 0
+  set distance 0
+  foreach entry [lsort -integer -decreasing -index 1 $depth] {
+    set inst [lindex $entry 0]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { $xs eq {} } {
+      continue
+    }
+    lassign [outside_macros [expr {round([mean $xs])}] [expr {round([mean $ys])}] $macros] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, $y - $height / 2))}]
+    lassign [$inst getLocation] old_x old_y
+    set step [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if { $step > 20000 } {
+      $inst setLocation $x $y
+      incr moved
+      set distance [expr {$distance + $step}]
+    }
+  }
+  detailed_placement
+  utl::info FLW 959 [format "tree buffers moved beside their loads: %d of %d, %.0f um in all" \
+    $moved [llength $depth] [expr {$distance / 1000.0}]]
+}
+
 set tolerance $::env(CLOCK_TAP_TOLERANCE)
 set reach [expr {round($::env(CLOCK_TAP_REACH) * 1000)}]
 set tap [$block findNet $::clock_tap]
@@ -260,7 +342,7 @@ foreach sink $sinks {
 }
 set reference [mean $ungated]
 set moves {}
-foreach gate $gates {
+foreach gate [expr {$reach > 0 ? $gates : {}}] {
   lassign $gate inst arrival
   set gated [[$inst findITerm GCLK] getNet]
   set behind [lmap sink [lindex [tree_below $gated] 1] { lindex $sink 1 }]
@@ -406,7 +488,7 @@ for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr
     if { ![dict exists $best $buffer] || $error < [lindex [dict get $best $buffer] 0] } {
       dict set best $buffer [list $error $net]
     }
-    if { $error > $tolerance } {
+    if { $error > $::env(CLOCK_SRAM_TOLERANCE) } {
       lappend missed $buffer
     }
     puts [format "sram tap %s, round %d: %.3f ns for %.3f" [$buffer getName] $round $arrival $target]
@@ -447,6 +529,39 @@ if { $open ne {} } {
   }
 }
 utl::info FLW 957 "sram taps: [llength $open] of [dict size $moves] left outside the tolerance after $round rounds, $resized resized"
+
+# wide long nets
+# A tree net whose farthest load lies more than CLOCK_WIDE_LENGTH from its driver gets the
+# trunk's rule of double width and spacing. After routing, such nets were up to four times
+# slower than at global route (run r07), which accounted for most of the skew gained there.
+set ndr [$block findNonDefaultRule clock_trunk]
+set wide_length [expr {round($::env(CLOCK_WIDE_LENGTH) * 1000)}]
+set widened 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [centre $driver] driver_x driver_y
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [centre $iterm] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if { $far > $wide_length } {
+    $net setNonDefaultRule $ndr
+    incr widened
+  }
+}
+utl::info FLW 960 "clock nets longer than $::env(CLOCK_WIDE_LENGTH) um given the wide rule: $widened"
 
 # constraints again, so that port delays count from the built tree
 set ::clock_tree_built 1

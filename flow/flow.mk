@@ -19,18 +19,19 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,die.tcl post_floorplan.tc
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,post_global_place.tcl scan_*.tcl)
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl cts.tcl)
 FLOW_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,pre_global_route.tcl sram_diodes.tcl global_route.tcl)
+FLOW_REPAIR_INPUTS = $(FLOW_ROOT)/flow/repair.tcl
 
 # Each stamp hashes the stage's input files, the settings of its own section of config.mk
 # (with the lines above the first section, comments left out), and the stamp of the stage
 # before it.
-FLOW_SECTIONS = synthesis|floorplan|placement|clock tree|routing
+FLOW_SECTIONS = synthesis|floorplan|placement|clock tree|routing|detailed routing|repair
 flow_settings = awk -v want='$(1)' '/^\# ($(FLOW_SECTIONS))$$/ { section = substr($$0, 3); next } \
   /^[ \t]*(\#|$$)/ { next } section == "" || section == want' $(FLOW_CONFIG)
 flow_hash = { $(if $(1),cat $(FLOW_STAMPS)/$(1);) $(call flow_settings,$(2)); \
   echo '$(FLOW_ARGS)'; cat $(sort $(wildcard $(3))) /dev/null; } | sha256sum | cut -c1-32
 
 # $(1) stage, $(2) stage before, $(3) config section, $(4) inputs, $(5) result,
-# $(6) ORFS clean targets, $(7) ORFS steps
+# $(6) clean targets (clean_repair only drops the repair stamp), $(7) ORFS steps
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$($(call flow_hash,$(2),$(3),$(4))); \
@@ -38,38 +39,50 @@ define flow_stage
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1) $(addprefix $(FLOW_STAMPS)/,$(6:clean_%=%)) && \
-	  $(ORFS) $(6) && \
+	  $(ORFS) $(filter-out clean_repair,$(6)) && \
 	  $(ORFS) $(7) && \
 	  echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final gds flow-report flow-picture flow-layout-picture
+.PHONY: synth floorplan place cts grt route repair final gds flow-report flow-picture flow-layout-picture
 
 synth:
 	$(call flow_stage,synth,,synthesis,$(FLOW_SYNTH_INPUTS),1_synth.odb,\
-	  clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish,\
+	  clean_synth clean_floorplan clean_place clean_cts clean_route clean_repair clean_finish,\
 	  do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
 	$(call flow_stage,floorplan,synth,floorplan,$(FLOW_FLOORPLAN_INPUTS),2_floorplan.odb,\
-	  clean_floorplan clean_place clean_cts clean_route clean_finish,do-floorplan)
+	  clean_floorplan clean_place clean_cts clean_route clean_repair clean_finish,do-floorplan)
 
 place: floorplan
 	$(call flow_stage,place,floorplan,placement,$(FLOW_PLACE_INPUTS),3_place.odb,\
-	  clean_place clean_cts clean_route clean_finish,do-place)
+	  clean_place clean_cts clean_route clean_repair clean_finish,do-place)
 
 cts: place
 	$(call flow_stage,cts,place,clock tree,$(FLOW_CTS_INPUTS),4_cts.odb,\
-	  clean_cts clean_route clean_finish,do-cts)
+	  clean_cts clean_route clean_repair clean_finish,do-cts)
 
-route: cts
-	$(call flow_stage,route,cts,routing,$(FLOW_ROUTE_INPUTS),5_route.odb,\
-	  clean_route clean_finish,do-route)
+# Global routing is a stage of its own, so that the tree can be judged with its parasitics
+# before the detailed router runs.
+grt: cts
+	$(call flow_stage,grt,cts,routing,$(FLOW_ROUTE_INPUTS),5_1_grt.odb,\
+	  clean_route clean_repair clean_finish,do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,grt,detailed routing,$(FLOW_ROOT)/flow/clock_trim.tcl,5_route.odb,clean_repair clean_finish,\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The repair starts from the router's own result, 5_3_fillcell.odb, at every run and writes
+# 5_route.odb, which the finish stage reads.
+repair: route
+	$(call flow_stage,repair,route,repair,$(FLOW_REPAIR_INPUTS),5_route.odb,clean_repair clean_finish,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair)
 
 # The GDS is streamed with the final database, so one stamp covers both.
-final gds: route
-	$(call flow_stage,finish,route,routing,,6_final.gds,clean_finish,do-finish do-gds)
+final gds: repair
+	$(call flow_stage,finish,repair,routing,,6_final.gds,clean_finish,do-finish do-gds)
 
 flow-report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_size.tcl RUN_LOG_NAME_STEM=report_size
@@ -103,21 +116,3 @@ views: final
 	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(FLOW_ROOT)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=view_sdc \
 	  VIEW_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEW_SDC_OUT=$(FLOW_VIEWS)/scanout_lockstep.sdc
 	ls -l $(FLOW_VIEWS)
-
-
-# Repair on the routed block with sign-off's extraction, as a variant of its own that sign-off
-# reads with -D rev=eco. It needs a finished sign-off run of the base revision.
-FLOW_ECO_VARIANT ?= eco
-FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep/$(FLOW_ECO_VARIANT)
-FLOW_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/full/parasitics
-.PHONY: eco
-eco:
-	test -f $(FLOW_RESULTS)/6_final.odb && ls $(FLOW_ECO_PARASITICS)/*.spef
-	rm -rf $(FLOW_ECO_RESULTS) && mkdir -p $(FLOW_ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/
-	$(ORFS) run FLOW_VARIANT=$(FLOW_ECO_VARIANT) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_PARASITICS=$(FLOW_ECO_PARASITICS) ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 \
-	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CAP_BUFFER=sg13g2_buf_4 \
-	  ECO_CLOCK_SLEW=0.15 ECO_CLOCK_BUFFER=sg13g2_buf_4 \
-	  ECO_SRAM_SLEW=0.5
-	$(ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-6_report do-gds

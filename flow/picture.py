@@ -7,7 +7,8 @@ colours = {
     "u_fetch_a": 0x1f77b4, "u_lanes_a": 0x17becf, "u_signature_a": 0x2ca02c,
     "u_fetch_b": 0xd62728, "u_lanes_b": 0xff7f0e, "u_signature_b": 0xe377c2,
     "u_checker": 0x9467bd, "u_reg_file": 0x8c564b, "u_reg_port": 0xbcbd22,
-    "u_video_timing": 0x7f7f7f,
+    "u_video_timing": 0x7f7f7f, "clock": 0xffffff,
+    "line_upper": 0xff0000, "line_middle": 0xffff00, "line_lower": 0x00ffff,
 }
 
 layout = pya.Layout()
@@ -18,13 +19,17 @@ die = None
 with open(os.environ["PICTURE_BOXES"]) as boxes:
     for line in boxes:
         group, *numbers = line.split()
-        box = pya.Box(*[int(n) for n in numbers])
+        numbers = [int(n) for n in numbers]
         if group == "die":
-            die = box
+            die = pya.Box(*numbers)
             continue
         if group not in layers:
             layers[group] = layout.layer(len(layers) + 1, 0, group)
-        top.shapes(layers[group]).insert(box)
+        if group.startswith("line_"):
+            shape = pya.Path([pya.Point(*numbers[:2]), pya.Point(*numbers[2:])], 3000)
+        else:
+            shape = pya.Box(*numbers)
+        top.shapes(layers[group]).insert(shape)
 outline = layout.layer(100, 0, "die")
 top.shapes(outline).insert(die)
 

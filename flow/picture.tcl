@@ -35,4 +35,53 @@ foreach bterm [$block getBTerms] {
     puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
+
+# clock tree over the floorplan
+# Each net between clock cells is drawn from its driver to every load that is a buffer, a gate
+# or a macro, by its depth below the port. Register loads are left out.
+if { [info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) } {
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getName] eq "clk_core" } {
+      lappend pending [list [$bterm getNet] 0]
+    }
+  }
+  while { $pending ne {} } {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    set group [expr {$level < 4 ? "line_upper" : ($level < 8 ? "line_middle" : "line_lower")}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set master [$inst getMaster]
+      set output ""
+      foreach candidate [$inst getITerms] {
+        if { [$candidate isOutputSignal] && [$candidate getNet] ne "NULL" } {
+          set output [$candidate getNet]
+        }
+      }
+      if { ![$master isBlock] && ![regexp {^sg13g2_(buf|inv|slgcp)_} [$master getName]] } {
+        continue
+      }
+      set box [$inst getBBox]
+      puts $out "clock [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      if { $driver ne "" } {
+        lassign [$driver getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        puts $out "$group $x0 $y0 $x1 $y1"
+      }
+      if { $output ne "" && [$output getSigType] eq "CLOCK" } {
+        lappend pending [list $output [expr {$level + 1}]]
+      }
+    }
+  }
+}
 close $out

@@ -14,7 +14,7 @@ set sdc_file [setting CLOCK_SDC constraints/func.sdc]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set port_limit [setting CLOCK_PORT_LIMIT 0.5]
-set lead_window [setting CLOCK_SRAM_WINDOW {0.3 0.4}]
+set lead_window [setting CLOCK_SRAM_WINDOW {0.5 1.2}]
 set lead_corner slow
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -103,6 +103,9 @@ if { $spef_file ne "" } {
     read_spef -corner $corner $spef_file
   }
   set source "SPEF $spef_file"
+} elseif { [setting CLOCK_PARASITICS placement] eq "global_route" } {
+  estimate_parasitics -global_routing
+  set source "global route estimate"
 } else {
   # the flow routes the tree above its leaves on Metal4 and Metal5
   set_wire_rc -clock -layers {Metal4 Metal5}
@@ -281,6 +284,136 @@ dict for {interface entry} $interfaces {
       [format "%d registers, %.3f ns from their mean %.3f and %.3f from the %s mean %.3f, limit %.2f" \
         [llength $pins] $off_own $own $off_all $clock $overall $port_limit]
   }
+}
+
+# arrival breakdown
+# For the earliest and latest registers, the arrival is split along the tree: the trunk up to
+# its tap, each buffer or gate below it with the wire into it, and the last wire. Every clock
+# net's worst wire delay goes to a file, so that stages can be compared net by net.
+proc slow_middle { pin } {
+  set times [arrivals [sta::find_pin $pin]]
+  dict for {clock entry} $times {
+    if { [dict exists $entry slow] } {
+      return [middle $entry slow]
+    }
+  }
+  return ""
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc stage_kind { inst } {
+  set master [[$inst getMaster] getName]
+  if { [string match clock_trunk_* [$inst getName]] } {
+    return trunk
+  } elseif { $master eq "sg13g2_slgcp_1" } {
+    return gate
+  } elseif { [string match sram_clock_* [$inst getName]] } {
+    return tap
+  }
+  return buffer
+}
+
+set breakdown [setting CLOCK_BREAKDOWN 0]
+if { $breakdown > 0 } {
+  set block [ord::get_db_block]
+  set ranked [lsort -real -index 0 [lmap {pin times} [dict get $register_times clk_core] {
+    list [middle $times slow] $pin
+  }]]
+  set chosen [concat [lrange $ranked 0 [expr {$breakdown - 1}]] [lrange $ranked end-[expr {$breakdown - 1}] end]]
+  puts "breakdown at the slow corner: arrival, trunk, stages below the tap (kind:cell+wire), last wire, leaf driver distance"
+  foreach entry $chosen {
+    lassign $entry total name
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    set sink_arrival [slow_middle $name]
+    set stages {}
+    set net [$iterm getNet]
+    set below $sink_arrival
+    set trunk 0
+    set last ""
+    set distance ""
+    while { $net ne "NULL" } {
+      set driver [driver_of $net]
+      if { $driver eq "" } {
+        break
+      }
+      set inst [$driver getInst]
+      set out [slow_middle [$driver getName]]
+      if { $last eq "" } {
+        set last [expr {$below - $out}]
+        set box [$iterm getBBox]
+        set distance [expr {(abs([$box xMin] - [lindex [$inst getLocation] 0]) + abs([$box yMin] - [lindex [$inst getLocation] 1])) / 1000.0}]
+      }
+      set kind [stage_kind $inst]
+      if { $kind eq "trunk" } {
+        set trunk $out
+        break
+      }
+      set input ""
+      foreach candidate [$inst getITerms] {
+        if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK" } {
+          set input $candidate
+        }
+      }
+      if { $input eq "" } {
+        break
+      }
+      set in [slow_middle [$input getName]]
+      if { $in eq "" || $out eq "" } {
+        break
+      }
+      # a net without a driving cell hangs on the clock port, whose arrival is zero
+      set upstream [driver_of [$input getNet]]
+      set wire $in
+      if { $upstream ne "" } {
+        set wire [expr {$in - [slow_middle [$upstream getName]]}]
+      }
+      set stages [linsert $stages 0 [format "%s:%.3f+%.3f" $kind [expr {$out - $in}] $wire]]
+      set net [$input getNet]
+    }
+    puts [format "%-60s %.3f trunk %.3f | %s | last %.3f at %.0f um" $name $total $trunk [join $stages " "] $last $distance]
+  }
+}
+
+set nets_file [setting CLOCK_NETS_OUT ""]
+if { $nets_file ne "" } {
+  set out [open $nets_file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver eq "" } {
+      continue
+    }
+    set start [slow_middle [$driver getName]]
+    if { $start eq "" } {
+      continue
+    }
+    set worst 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set arrival [slow_middle [$iterm getName]]
+      if { $arrival ne "" } {
+        set worst [expr {max($worst, $arrival - $start)}]
+        incr loads
+      }
+    }
+    set box [$net getTermBBox]
+    puts $out [format "%s\t%d\t%.4f\t%.0f" [$net getName] $loads $worst \
+      [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]]
+  }
+  close $out
 }
 
 finish

@@ -1,19 +1,69 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_max_fanout 8 [current_design]
+source_env_var_if_exists PLATFORM_TCL
+set results $::env(RESULTS_DIR)
 
-# parasitics from the sign-off extraction of the same database
-foreach corner $::env(CORNERS) {
-  set file [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
-  read_spef -corner $corner $file
+# corners
+define_corners {*}$::env(REPAIR_CORNERS)
+foreach corner $::env(REPAIR_CORNERS) {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $results/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Extraction rewrites every wire and drops the router's patches, so each database is extracted
+# in a session of its own and only the SPEF comes back. The slow and fast corners take the
+# nominal capacitance scaled by REPAIR_CAP_SCALE through the SPEF's unit, as sign-off's do.
+proc read_parasitics { odb stem } {
+  set nominal $::env(RESULTS_DIR)/$stem.spef
+  file delete $nominal
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) >@ stdout 2>@ stderr << [join [list \
+    [list read_db $odb] \
+    "define_process_corner -ext_model_index 0 X" \
+    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
+    [list write_spef $nominal]] "\n"]
+  foreach corner $::env(REPAIR_CORNERS) {
+    set file $::env(RESULTS_DIR)/${stem}_$corner.spef
+    set in [open $nominal]
+    set out [open $file w]
+    while { [gets $in line] >= 0 && ![regexp {^\*C_UNIT 1 PF$} $line] } {
+      puts $out $line
+    }
+    if { [eof $in] } {
+      error "repair: $nominal has no *C_UNIT 1 PF line"
+    }
+    puts $out "*C_UNIT [dict get $::env(REPAIR_CAP_SCALE) $corner] PF"
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -corner $corner $file
+  }
+}
+read_parasitics $results/5_3_fillcell.odb 5_4_repair_before
+
+# The port budgets count from the register nearest the mean clock arrival, so the constraints
+# are read afresh on the routed parasitics. The SDC that the router wrote keeps the register
+# chosen on the tree's placement estimate. On r07 that gave the inputs from axi_a_rdata 0.29 ns
+# more hold slack at the fast corner than sign-off's own choice, which hid their misses.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_max_fanout 8 [current_design]
+foreach clock {clk_core clk_reg} {
+  set key [lindex [array names ::clock_arrival::chosen $clock,*] 0]
+  foreach corner $::env(REPAIR_CORNERS) {
+    utl::info FLW 971 [format "repair: %s at the %s corner counts from %s, mean %.3f ns" $clock $corner \
+      [string range $key [string length $clock,] end] [mean_clock_arrival $clock $corner]]
+  }
 }
 
 proc report_state { label } {
-  puts "eco $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+  puts "repair $label"
+  foreach corner $::env(REPAIR_CORNERS) {
+    puts [format "repair %s %s: setup %.3f ns, hold %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
 report_state before
@@ -50,7 +100,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 961 "eco: [llength $held] clock cells held in place"
+utl::info FLW 961 "repair: [llength $held] clock cells held in place"
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -72,23 +122,23 @@ foreach pin [all_registers -clock_pins] {
   if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
     continue
   }
-  if { [get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW) } {
+  if { [get_property $pin slew_max] <= $::env(REPAIR_CLOCK_SLEW) } {
     continue
   }
   lassign [centre_of $iterm] x y
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [list $pin] \
+  insert_buffer -buffer_cell $::env(REPAIR_CLOCK_BUFFER) -load_pins [list $pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_clock_$clock_buffered -net_name eco_clock_net_$clock_buffered
+    -buffer_name repair_clock_$clock_buffered -net_name repair_clock_net_$clock_buffered
   [$iterm getNet] setSigType CLOCK
   incr clock_buffered
 }
-utl::info FLW 967 [format "eco: %d register clock pins over %.3f ns of slew got a buffer" \
-  $clock_buffered $::env(ECO_CLOCK_SLEW)]
+utl::info FLW 967 [format "repair: %d register clock pins over %.3f ns of slew got a buffer" \
+  $clock_buffered $::env(REPAIR_CLOCK_SLEW)]
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # slew and capacitance
-# The repair weighs a long net by its estimated wire, which came under the extracted one, so it
+# The repair weighs a changed net by its estimated wire, which came under the extracted one, so it
 # left pins over their limits in r06 and in a first try on r07 (SRAM outputs up to 78 fF against
 # 64 fF, a flop's output at 329 fF against 300 fF, SRAM inputs up to 0.613 ns against 0.595 ns,
 # each across a channel from its other end). Each driver still over a limit gets a buffer beside
@@ -104,10 +154,10 @@ foreach line [split $report "\n"] {
   }
 }
 # SRAM inputs came out of the routing up to 0.01 ns over their 0.595 ns limit where they had
-# been just under it, so they are taken from ECO_SRAM_SLEW.
+# been just under it, so they are taken from REPAIR_SRAM_SLEW.
 foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if { ![sta::is_clock $pin] && [get_property $pin slew_max] > $::env(ECO_SRAM_SLEW) } {
+    if { ![sta::is_clock $pin] && [get_property $pin slew_max] > $::env(REPAIR_SRAM_SLEW) } {
       dict set over [get_full_name $pin] 1
     }
   }
@@ -118,7 +168,7 @@ foreach pin_name [dict keys $over] {
   set pin [sta::find_pin $pin_name]
   set iterm [expr {$pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
   if { $iterm eq "NULL" } {
-    utl::warn FLW 965 "eco: $pin_name over a limit is no cell pin"
+    utl::warn FLW 965 "repair: $pin_name over a limit is no cell pin"
     continue
   }
   lassign [centre_of $iterm] x y
@@ -129,17 +179,20 @@ foreach pin_name [dict keys $over] {
       continue
     }
     lappend done_nets $net
-    insert_buffer -buffer_cell $::env(ECO_CAP_BUFFER) -net [$pin net] -location $place \
-      -buffer_name eco_cap_$buffered
+    insert_buffer -buffer_cell $::env(REPAIR_BUFFER) -net [$pin net] -location $place \
+      -buffer_name repair_cap_$buffered
   } else {
-    insert_buffer -buffer_cell $::env(ECO_CAP_BUFFER) -load_pins [list $pin] -location $place \
-      -buffer_name eco_cap_$buffered
+    insert_buffer -buffer_cell $::env(REPAIR_BUFFER) -load_pins [list $pin] -location $place \
+      -buffer_name repair_cap_$buffered
   }
   incr buffered
 }
-utl::info FLW 966 "eco: $buffered pins over their slew or capacitance limit after repair each got a buffer"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+utl::info FLW 966 "repair: $buffered pins over their slew or capacitance limit after repair each got a buffer"
+
+# timing, with every corner loaded, so that hold is repaired at the typical corner too
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+report_state repaired
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -159,7 +212,7 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
-utl::info FLW 960 "eco: $rerouted nets rerouted"
+utl::info FLW 960 "repair: $rerouted nets rerouted"
 global_route -end_incremental
 
 # The clock trunk keeps its wires. In r06 and in a first try on r07 the router ripped parts of
@@ -189,7 +242,7 @@ proc recode_wire { net type } {
       9 { lappend ops [list iterm [$decoder getITerm]] }
       10 { lappend ops [list bterm [$decoder getBTerm]] }
       11 { lset ops end [linsert [lindex $ops end] end [$decoder getRule]] }
-      default { error "eco: wire opcode $op of [$net getName] is not handled" }
+      default { error "repair: wire opcode $op of [$net getName] is not handled" }
     }
   }
   odb::dbWire_destroy $wire
@@ -221,22 +274,37 @@ foreach net [$block getNets] {
     lappend trunk $net
   }
 }
-utl::info FLW 969 "eco: [llength $trunk] trunk nets keep their wires"
+utl::info FLW 969 "repair: [llength $trunk] trunk nets keep their wires"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+# routing and antennas
+# repair_antennas answers true after a round that found nothing, so the rounds stop on the
+# checker's own count.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-for { set round 0 } { $round < 2 && [repair_antennas] } { incr round } {
+set round 0
+while { [set antennas [check_antennas]] > 0 } {
+  if { $round == $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    utl::warn FLW 972 "repair: $antennas antenna violations left after $round rounds"
+    break
+  }
+  repair_antennas
   detailed_route {*}$route_args
+  incr round
 }
+utl::info FLW 973 "repair: $round antenna rounds"
+
 foreach net $trunk {
   recode_wire $net ROUTED
 }
-check_antennas
 if { ![design_is_routed] } {
-  error "eco: unrouted nets remain"
+  error "repair: unrouted nets remain"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $results/5_route.odb
+write_sdc -no_timestamp $results/5_route.sdc
+
+# the flow's own figures on the repaired layout
+read_parasitics $results/5_route.odb 5_4_repair_after
+report_state after
