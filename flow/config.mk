@@ -142,12 +142,16 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # detailed routing
-# Early leaves are lifted ahead of the detailed router to within CLOCK_TRIM_SKEW of the latest
-# register at global route. On r07's placement with the tree from the port, this took the
-# registers' spread at global route from 0.57 to 0.40 ns with 881 buffers (run r10).
+# Ahead of the detailed router, leaves more than 0.2 ns after the median register arrival at
+# global route move to a tree net within 150 um in their own gating domain, and leaves more
+# than 0.45 ns before the latest register then get a buffer. On r10's tree this took the
+# registers from 1.891-2.744 ns to 1.891-2.373 ns at global route by moving 59 leaves, where
+# lifting every leaf to within 0.4 ns of the latest had taken 5,563 buffers.
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/clock_trim.tcl
 export CLOCK_TRIM_BUFFER = sg13g2_buf_4
 export CLOCK_TRIM_SKEW = 0.40
+export CLOCK_TRIM_SPREAD = 0.45
+export CLOCK_TRIM_REACH = 150
 export CLOCK_TRIM_ROUNDS = 3
 
 # repair
