@@ -71,7 +71,7 @@ proc leaf_groups {} {
 proc tree_domains {} {
   set domains {}
   set pending {}
-  foreach bterm [$::block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     if { [$bterm getName] eq "clk_core" } {
       lappend pending [list [$bterm getNet] root]
     }
