@@ -2,6 +2,7 @@ FLOW_THREADS ?= 8
 SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
 include tb/unit/unit.mk

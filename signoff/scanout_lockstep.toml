@@ -1,6 +1,6 @@
-include = "signoff/scanout_lockstep.limits.toml"
+# each revision names its own design and, for the late changes, what its ECO may change
+include = ["signoff/scanout_lockstep.limits.toml", "signoff/$rev.toml"]
 name = "scanout_lockstep-$rev"
-design = "design.json"
 patience = 4
 
 [vars]

@@ -1,0 +1,36 @@
+ECO_REVISIONS = eco1 eco2
+ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+ECO_RESULTS_ROOT = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep
+eco_results = $(ECO_RESULTS_ROOT)/$(1)
+eco_source = $(FLOW_ROOT)/build/eco/$(1)/src
+
+.PHONY: $(ECO_REVISIONS) $(addsuffix -synth,$(ECO_REVISIONS))
+
+# patched RTL, made again only when a patch changes, since benches may be reading it
+$(foreach rev,$(ECO_REVISIONS),$(call eco_source,$(rev))/design.json): $(call eco_source,%)/design.json: $(FLOW_ROOT)/eco/%/rtl.patch
+	$(MAKE) -f $(FLOW_ROOT)/eco/eco.mk eco-src ECO_REV=$*
+
+# the revision's synthesis, as the base flow's, from the patched RTL
+$(foreach rev,$(ECO_REVISIONS),$(call eco_results,$(rev))/1_2_yosys.v): $(ECO_RESULTS_ROOT)/%/1_2_yosys.v: \
+  $(call eco_source,%)/design.json $(FLOW_CONFIG)
+	$(ORFS) FLOW_VARIANT=$* VERILOG_FILES="$$(ls $(call eco_source,$*)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys
+
+$(addsuffix -synth,$(ECO_REVISIONS)): %-synth: $(ECO_RESULTS_ROOT)/%/1_2_yosys.v
+
+# The revision starts from a copy of the base's final database and ends as a variant of
+# its own. ORFS's run target drops the script's exit status, so the fill database is
+# removed first and checked after.
+$(ECO_REVISIONS): %: %-synth
+	test -f $(ECO_BASE_RESULTS)/6_final.odb && test -f $(ECO_BASE_RESULTS)/6_final.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(call eco_results,$*)/eco_base.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(call eco_results,$*)/eco_base.sdc
+	rm -f $(addprefix $(call eco_results,$*)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.gds \
+	  scan_chains.txt eco_base_chains.txt)
+	if [ -f $(ECO_BASE_RESULTS)/scan_chains.txt ]; then \
+	  cp $(ECO_BASE_RESULTS)/scan_chains.txt $(call eco_results,$*)/eco_base_chains.txt; fi
+	$(ORFS) run FLOW_VARIANT=$* RUN_SCRIPT=$(FLOW_ROOT)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
+	test -f $(call eco_results,$*)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$* do-6_report do-gds
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	ls -l $(addprefix $(call eco_results,$*)/,1_2_yosys.v 6_final.odb 6_final.gds)
