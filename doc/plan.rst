@@ -170,7 +170,7 @@ Clocks and resets
      - 0.05, 0.6 ns
      - ``reg_port``
 
-``clk_core`` enters at the southwest corner and must reach the north and east port registers across the whole die. A buffered trunk is placed from the pin toward the die centre, and the tree is balanced below it so that every register lies within 3.0 ns of insertion delay and 0.6 ns of skew at the slow corner. Port budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them, but the port registers of each interface must stay within 0.5 ns of that mean. The trunk is routed on Metal4 and Metal5 with double width and spacing. ``clk_reg`` drives only ``reg_port`` and has a short local tree at the southwest.
+``clk_core`` enters at the southwest corner and must reach the north and east port registers across the whole die, so that every register lies within 3.0 ns of insertion delay and 0.6 ns of skew at the slow corner. Port budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them, but the port registers of each interface must stay within 0.5 ns of that mean. The tree is built from the pin, so that the tree builder traces every clock gate itself and balances the gated branches against the free ones with delay buffers. Its branch points can fall on the macro columns, and the builder then moves them to a column's edge, which leaves long branch nets into the channels between the macros. Every tree net whose farthest load lies more than 200 um from its driver is therefore routed at double width and spacing on Metal4 and Metal5, and the wire from the pin to the tree is buffered. Ahead of detailed routing the tree is trimmed on the global-route parasitics: a leaf more than 0.2 ns after the median register moves to a tree net within 150 um in its own gating domain, and a leaf more than 0.45 ns before the latest register gets a buffer. ``clk_reg`` drives only ``reg_port`` and has a short local tree at the southwest.
 
 An SRAM's clock-to-output at the slow corner is 6.6 ns for the two-port 512 x 32 and about 5.2 ns for the others, against the 8.417 ns period, and its input hold is up to 1.03 ns. Each macro's clock is therefore taken from a tap ahead of the registers around it, by 0.5 to 1.2 ns at the slow corner with 0.85 ns as the aim (see `SRAM clock lead`_), and its read data is captured in the channel rows directly below its pins.
 

@@ -111,4 +111,37 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 2 clock and 21 limit buffers, 91 hold buffers
      - :doc:`r08_eco`
 
+   * - r09
+     - r07's database, ``flow/repair.tcl`` of commit 578b5f5
+     - the repair as a flow stage, on a copy of r07's routed database
+     - +0.280 (sign-off)
+     - 0
+     - +0.048 at the fast corner, met at every corner (sign-off)
+     - not run
+     - 0 router violations
+     - 152 hold buffers, 21 limit buffers, 2 clock pin buffers
+     - :doc:`r09_repair_stage`
+
+   * - r10
+     - 870103d
+     - GDS from synthesis with the tree built from the port and trimmed at global route, full sign-off with its verdict (FAIL) recorded
+     - +0.278 at every corner (sign-off)
+     - 0
+     - +0.040, met at every corner (sign-off)
+     - 0
+     - 0 router violations; sign-off routing and LVS find 1 short; DRC (main rules) clean
+     - 78,631 instances, 55% utilisation
+     - :doc:`r10_clock_tree`
+
+   * - r11
+     - r07's database, ``flow/eco1.tcl`` and ``flow/eco2.tcl`` of commit b30a517
+     - ECOs eco1 and eco2 on a copy of r07's routed database, partial sign-off
+     - +0.310 (eco1), +0.287 (eco2), sign-off
+     - 0
+     - as r07 (-0.167 at the slow corner)
+     - not run
+     - 0 router violations
+     - eco1 117 cells added, eco2 14
+     - :doc:`r11_eco1`, :doc:`r11_eco2`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

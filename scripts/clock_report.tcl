@@ -89,16 +89,28 @@ source $platform/setRC.tcl
 # parasitics
 # A routed database is read with its SPEF from the final report, or extracted afresh, and a
 # placed one is estimated from its placement.
-if { $spef_file eq "" && [file exists [file rootname $odb_file].spef] } {
+if { $spef_file eq "" && [setting CLOCK_SPEF_DIR ""] eq "" && [file exists [file rootname $odb_file].spef] } {
   set spef_file [file rootname $odb_file].spef
 }
-if { $spef_file eq "" && [grt::have_detailed_route [ord::get_db_block]] } {
+if { $spef_file eq "" && [setting CLOCK_SPEF_DIR ""] eq "" && [grt::have_detailed_route [ord::get_db_block]] } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   close [file tempfile spef_file /tmp/clock_report.spef]
   write_spef $spef_file
 }
-if { $spef_file ne "" } {
+# sign-off's extraction, one file a corner, named after the corner's cell library
+set spef_dir [setting CLOCK_SPEF_DIR ""]
+if { $spef_dir ne "" } {
+  dict for {corner names} $corners {
+    set file $spef_dir/[lindex $names 0].spef
+    if { ![file exists $file] } {
+      verdict input 0 "$file is missing"
+      finish
+    }
+    read_spef -corner $corner $file
+  }
+  set source "SPEF of each corner in $spef_dir"
+} elseif { $spef_file ne "" } {
   foreach corner [dict keys $corners] {
     read_spef -corner $corner $spef_file
   }

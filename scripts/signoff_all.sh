@@ -29,7 +29,8 @@ fi
 # an OPEN verdict exits 0 with its misses in signoff/pending, a FAIL exits 1
 # SIGNOFF_ARGS passes options such as --record
 step signoff signoff run signoff/scanout_lockstep.toml -j ${SIGNOFF_CORES:-6} ${SIGNOFF_ARGS:-} --out build/signoff/full
-step clock env CLOCK_ODB=$final openroad -no_init -exit scripts/clock_report.tcl
+# the clock report reads sign-off's extraction of each corner
+step clock env CLOCK_ODB=$final CLOCK_SPEF_DIR=build/signoff/full/parasitics openroad -no_init -exit scripts/clock_report.tcl
 step scan-shift python3 scripts/scan_shift/run.py --odb $final
 step reset-x python3 scripts/reset_x/run.py
 step formal make formal
