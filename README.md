@@ -40,7 +40,7 @@ Figures from run r10 (commit 870103d) unless stated: sign-off figures from `sign
 
 Closed: the specification (`doc/interface.rst`) with the sections of the two late changes, the plan with its sizes and the derived SRAM clock lead (`doc/plan.rst`), the review table with the review of both late changes (`doc/design_review.rst`), the reference model with its proofs and a revision option, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), the read managers' unit benches, coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), and their ECO scripts (`make eco1`, `make eco2`) with a sign-off configuration for each revision.
 
-Run r10 from a clean build folder closes, against r07: hold at every corner, the slew and capacitance misses but one, the clock pin slew, the port registers' spread and the clock skew (0.590 ns, from 0.960 ns at the slow corner on sign-off's extraction). The verdict is recorded in `runs/signoff.csv`.
+Run r10 from a clean build folder closes, against r07: hold at every corner, the slew and capacitance misses but one, the clock pin slew, the port registers' spread and the clock skew (0.590 ns, from 0.960 ns at the slow corner on sign-off's extraction). The verdict is recorded in `runs/signoff.csv`. The project's own checks ran on the same database: the scan shift through all 8 chains (25 of 25), the four-state reset simulation (28 of 28), the checker proof and the floorplan check (14 of 14) pass, and the clock report passes insertion, skew and the port groups and fails the 6 SRAM pins below (46 of 52).
 
 Open:
 - the short on Metal2 at 873.6, 224.7 um between `clknet_2_2__leaf_clk_reg_regs` and `u_reg_port/busy_sync`, which fails the routing check and LVS. The clock net carries the wide rule, so the repair stage held its wires while the router ran, and the router reported no violation. Whether the short came from that hold or from the detailed router before the repair was not examined;
