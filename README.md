@@ -83,6 +83,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make flow-report`, `make flow-picture` | cell count, utilisation, congestion, placed timing, and the placed picture |
 | `make flow-layout-picture` | the picture of the routed GDS |
 | `make views` | the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make eco1`, `make eco2` | each late change as an ECO on a copy of the base's final database, finished as the flow variant of its name, judged by `signoff run signoff/scanout_lockstep.toml -D rev=eco1` (or `eco2`) |
 | `make -f eco/eco.mk eco-src`, `eco-sim` (`ECO_REV=eco1` or `eco2`) | the late changes' patches applied to a copy of the sources under `build/eco`, and the bench on it |
 
 `build/` holds every generated file and is not committed.
