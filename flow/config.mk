@@ -172,3 +172,8 @@ export REPAIR_CLOCK_SLEW = 0.15
 export REPAIR_CLOCK_BUFFER = sg13g2_buf_4
 # SRAM inputs are buffered from here, below their 0.595 ns limit
 export REPAIR_SRAM_SLEW = 0.5
+# SRAM outputs are buffered from here, below their 64 fF limit (r10: 66.67 fF at sign-off on a
+# net that the repair had not changed, after neighbouring wires were laid again)
+export REPAIR_SRAM_CAP = 0.056
+# a held clock wire within this distance of a changed cell or of a rerouted net's pin is laid again
+export REPAIR_HELD_HALO = 0.5

@@ -68,7 +68,7 @@ proc report_state { label } {
 }
 report_state before
 
-# pins and places of every net, to find the wires that the repair invalidates
+# pins, cells and places of every net, to find the wires that the repair invalidates
 proc net_shapes { block } {
   set shapes {}
   foreach net [$block getNets] {
@@ -77,13 +77,18 @@ proc net_shapes { block } {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [$iterm getName] {*}[[$iterm getInst] getLocation]
+      set inst [$iterm getInst]
+      lappend pins [$iterm getName] [[$inst getMaster] getName] {*}[$inst getLocation]
     }
     dict set shapes [$net getName] $pins
   }
   return $shapes
 }
 set before [net_shapes $block]
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 
 # The clock tree stays where it is, so that no clock net is laid again.
 set held {}
@@ -154,14 +159,37 @@ foreach line [split $report "\n"] {
   }
 }
 # SRAM inputs came out of the routing up to 0.01 ns over their 0.595 ns limit where they had
-# been just under it, so they are taken from REPAIR_SRAM_SLEW.
+# been just under it, so they are taken from REPAIR_SRAM_SLEW. SRAM outputs likewise: in r10,
+# u_lanes_b/u_palette_tt_1/u_macro/A_DOUT[16] drove a net that the repair left alone, a 210 um
+# wire, and its capacitance rose past the 64 fF limit to 66.67 fF at sign-off once new wires ran
+# beside it. The SRAM output cannot be resized, so every one over REPAIR_SRAM_CAP at a corner
+# gets a buffer beside it.
+set sram_outputs 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if { ![sta::is_clock $pin] && [get_property $pin slew_max] > $::env(REPAIR_SRAM_SLEW) } {
       dict set over [get_full_name $pin] 1
     }
   }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [$pin net]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach corner $::env(REPAIR_CORNERS) {
+      set scene [sta::find_scene $corner]
+      if { $scene eq "NULL" } {
+        error "repair: no timing scene for the corner $corner"
+      }
+      if { [$net capacitance $scene max] > $::env(REPAIR_SRAM_CAP) * 1e-12 } {
+        dict set over [get_full_name $pin] 1
+        incr sram_outputs
+        break
+      }
+    }
+  }
 }
+utl::info FLW 974 [format "repair: %d SRAM outputs drive over %.3f pF" $sram_outputs $::env(REPAIR_SRAM_CAP)]
 set buffered 0
 set done_nets {}
 foreach pin_name [dict keys $over] {
@@ -213,6 +241,124 @@ dict for {name pins} $after {
   incr rerouted
 }
 utl::info FLW 960 "repair: $rerouted nets rerouted"
+
+# Metal1 and Metal2 boxes of a wire, each segment widened by the rule's half width and spacing
+proc low_wire_boxes { wire halo } {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  set points {}
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    switch $op {
+      0 {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      }
+      1 - 2 {
+        # a branch starts at an earlier point of the wire
+        set layer [[$decoder getLayer] getName]
+        set jct [$decoder getJunctionValue]
+        set last [expr {[dict exists $points $jct] ? [dict get $points $jct] : {}}]
+      }
+      4 - 5 {
+        set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        dict set points [$decoder getJunctionId] $point
+        if { $last eq "" } {
+          set last $point
+        }
+        if { $layer in {Metal1 Metal2} } {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          lappend boxes [list [expr {min($x0, $x1) - $halo}] [expr {min($y0, $y1) - $halo}] \
+            [expr {max($x0, $x1) + $halo}] [expr {max($y0, $y1) + $halo}]]
+        }
+        set last $point
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        dict set points [$decoder getJunctionId] $last
+        if { $last ne "" && ($bottom in {Metal1 Metal2} || $top in {Metal1 Metal2}) } {
+          lassign $last x y
+          lappend boxes [list [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $halo}] [expr {$y + $halo}]]
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A held clock wire stays only where no changed cell or rerouted pin lies under it. In r10 the
+# repair resized u_reg_port/_109_ (nor4_1 to nor4_2), which put its pin B under the held Metal2
+# wire of clknet_2_2__leaf_clk_reg_regs; the router reached the pin through that wire without
+# reporting it, and sign-off found the short. Such a clock net is routed again from new guides,
+# with its rule.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed_before $name] &&
+       [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+    continue
+  }
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set bin_size 20000
+set bins {}
+foreach box $changed_boxes {
+  lassign $box x0 y0 x1 y1
+  for { set i [expr {$x0 / $bin_size}] } { $i <= $x1 / $bin_size } { incr i } {
+    for { set j [expr {$y0 / $bin_size}] } { $j <= $y1 / $bin_size } { incr j } {
+      dict lappend bins $i,$j $box
+    }
+  }
+}
+set halo [expr {[ord::microns_to_dbu $::env(REPAIR_HELD_HALO)]}]
+set released 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] eq "NULL" || [set wire [$net getWire]] eq "NULL" } {
+    continue
+  }
+  set hit 0
+  foreach wbox [low_wire_boxes $wire $halo] {
+    lassign $wbox wx0 wy0 wx1 wy1
+    for { set i [expr {$wx0 / $bin_size}] } { !$hit && $i <= $wx1 / $bin_size } { incr i } {
+      for { set j [expr {$wy0 / $bin_size}] } { !$hit && $j <= $wy1 / $bin_size } { incr j } {
+        if { ![dict exists $bins $i,$j] } {
+          continue
+        }
+        foreach box [dict get $bins $i,$j] {
+          lassign $box x0 y0 x1 y1
+          if { $x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1 } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if { $hit } {
+      break
+    }
+  }
+  if { $hit } {
+    odb::dbWire_destroy $wire
+    incr released
+  }
+}
+utl::info FLW 975 "repair: $released held clock nets lie over a changed cell or pin and are routed again"
 global_route -end_incremental
 
 # The clock trunk keeps its wires. In r06 and in a first try on r07 the router ripped parts of
