@@ -100,19 +100,48 @@ flow-layout-picture:
 	PICTURE_GDS=$(FLOW_RESULTS)/6_final.gds PICTURE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  PICTURE_FILE=$(FLOW_WORK)/6_final.png klayout -zz -r $(FLOW_ROOT)/flow/layout_picture.py
 
-# Hand-off views. Each timing view comes from a session with its corner alone, since with
-# several corners loaded the fast view took the slow corner's clock-to-output.
-FLOW_VIEWS = $(FLOW_ROOT)/build/views
+# hand-off views
+# The views are made from a revision's final results, which are not built here. Each timing
+# model comes from a session with its corner alone, since with several corners loaded the
+# fast model took the slow corner's clock-to-output.
+FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
+FLOW_VIEW_REVISIONS = base eco1 eco2
 FLOW_VIEW_CORNERS = slow typ fast
-.PHONY: views
-views: final
-	@mkdir -p $(FLOW_VIEWS)
-	for corner in $(FLOW_VIEW_CORNERS); do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
-	  cp $(FLOW_RESULTS)/scanout_lockstep_$$corner.lib $(FLOW_VIEWS)/ || exit 1; \
+FLOW_VIEW_MODES = func shift
+flow_view_results = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep/$(1)
+flow_view_work = $(FLOW_WORK)/objects/ihp-sg13g2/scanout_lockstep/$(1)/views
+
+.PHONY: views $(addprefix views-,$(FLOW_VIEW_REVISIONS))
+
+# one revision at a time, to keep to one OpenROAD session
+views:
+	for rev in $(FLOW_VIEW_REVISIONS); do $(MAKE) --no-print-directory views-$$rev || exit 1; done
+
+$(addprefix views-,$(FLOW_VIEW_REVISIONS)): views-%:
+	@test -f $(call flow_view_results,$*)/6_final.odb || { echo "views-$*: $(call flow_view_results,$*)/6_final.odb" \
+	  "is missing, so the revision must be built first (make $(if $(filter base,$*),final,$*))" >&2; exit 1; }
+	rm -rf $(FLOW_VIEWS)/$* $(call flow_view_work,$*)
+	mkdir -p $(FLOW_VIEWS)/$* $(call flow_view_work,$*)
+	cp $(call flow_view_results,$*)/6_final.gds $(FLOW_VIEWS)/$*/scanout_lockstep.gds
+	cp $(call flow_view_results,$*)/6_final.v $(FLOW_VIEWS)/$*/scanout_lockstep.v
+	$(ORFS) run FLOW_VARIANT=$* RUN_SCRIPT=$(FLOW_ROOT)/flow/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract \
+	  VIEW_DIR=$(FLOW_VIEWS)/$*
+	$(ORFS) run FLOW_VARIANT=$* RUN_SCRIPT=$(FLOW_ROOT)/flow/view_pins.tcl RUN_LOG_NAME_STEM=view_pins \
+	  VIEW_PINS=$(FLOW_VIEWS)/$*/scanout_lockstep_pins.csv
+	$(ORFS) run FLOW_VARIANT=$* RUN_SCRIPT=$(FLOW_ROOT)/flow/view_spef.tcl RUN_LOG_NAME_STEM=view_spef \
+	  VIEW_DIR=$(FLOW_VIEWS)/$* VIEW_WORK=$(call flow_view_work,$*) VIEW_CORNERS="$(FLOW_VIEW_CORNERS)"
+	for mode in $(FLOW_VIEW_MODES); do \
+	  $(ORFS) run FLOW_VARIANT=$* CORNERS="$(FLOW_VIEW_CORNERS)" RUN_SCRIPT=$(FLOW_ROOT)/flow/view_sdc.tcl \
+	    RUN_LOG_NAME_STEM=view_sdc_$$mode VIEW_DIR=$(FLOW_VIEWS)/$* VIEW_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc \
+	    VIEW_SDC_OUT=$(FLOW_VIEWS)/$*/scanout_lockstep_$$mode.sdc \
+	    VIEW_MODEL_SDC=$(call flow_view_work,$*)/scanout_lockstep_$${mode}_model.sdc || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/scanout_lockstep.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-	  $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
-	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(FLOW_ROOT)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=view_sdc \
-	  VIEW_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEW_SDC_OUT=$(FLOW_VIEWS)/scanout_lockstep.sdc
-	ls -l $(FLOW_VIEWS)
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	  $(ORFS) run FLOW_VARIANT=$* CORNERS=$$corner RUN_SCRIPT=$(FLOW_ROOT)/flow/view_timing.tcl \
+	    RUN_LOG_NAME_STEM=view_timing_$$corner VIEW_DIR=$(FLOW_VIEWS)/$* \
+	    VIEW_MODEL_SDC=$(call flow_view_work,$*)/scanout_lockstep_func_model.sdc || exit 1; \
+	done
+	tclsh $(FLOW_ROOT)/flow/view_check.tcl $(FLOW_VIEWS)/$*/scanout_lockstep_slow.lib $(FLOW_VIEWS)/$*/scanout_lockstep_fast.lib
+	cd $(FLOW_VIEWS)/$* && ls scanout_lockstep.gds scanout_lockstep.lef scanout_lockstep.v scanout_lockstep_pins.csv \
+	  $(foreach corner,$(FLOW_VIEW_CORNERS),scanout_lockstep_$(corner).lib scanout_lockstep_$(corner).spef) \
+	  $(foreach mode,$(FLOW_VIEW_MODES),scanout_lockstep_$(mode).sdc)
