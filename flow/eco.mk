@@ -10,11 +10,16 @@ eco_source = $(FLOW_ROOT)/build/eco/$(1)/src
 $(foreach rev,$(ECO_REVISIONS),$(call eco_source,$(rev))/design.json): $(call eco_source,%)/design.json: $(FLOW_ROOT)/eco/%/rtl.patch
 	$(MAKE) -f $(FLOW_ROOT)/eco/eco.mk eco-src ECO_REV=$*
 
-# the revision's synthesis, as the base flow's, from the patched RTL
+# The revision's synthesis, as the base flow's, from the patched RTL. Modules whose files the
+# patch leaves alone then take the base's netlist: Yosys maps them differently after an edit
+# elsewhere (r10: four untouched units of other sizes), and the proof of eco2 on r07 left 8
+# registers of path A's blend undecided, in a unit that the patch does not touch.
 $(foreach rev,$(ECO_REVISIONS),$(call eco_results,$(rev))/1_2_yosys.v): $(ECO_RESULTS_ROOT)/%/1_2_yosys.v: \
-  $(call eco_source,%)/design.json $(FLOW_CONFIG)
+  $(call eco_source,%)/design.json $(FLOW_CONFIG) $(ECO_BASE_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/eco/keep_modules.py
 	$(ORFS) FLOW_VARIANT=$* VERILOG_FILES="$$(ls $(call eco_source,$*)/rtl/*.sv | sort | tr '\n' ' ')" \
 	  do-yosys-canonicalize do-yosys
+	cp $@ $(call eco_results,$*)/1_2_yosys_full.v
+	python3 $(FLOW_ROOT)/eco/keep_modules.py $(ECO_BASE_RESULTS)/1_2_yosys.v $@ $(FLOW_ROOT)/eco/$*/rtl.patch
 
 $(addsuffix -synth,$(ECO_REVISIONS)): %-synth: $(ECO_RESULTS_ROOT)/%/1_2_yosys.v
 

@@ -11,37 +11,11 @@ foreach corner $::env(REPAIR_CORNERS) {
 }
 read_db $results/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(BLOCK_FLOW_DIR)/spef_corners.tcl
+source $::env(BLOCK_FLOW_DIR)/reroute.tcl
 set block [ord::get_db_block]
 
-# Extraction rewrites every wire and drops the router's patches, so each database is extracted
-# in a session of its own and only the SPEF comes back. The slow and fast corners take the
-# nominal capacitance scaled by REPAIR_CAP_SCALE through the SPEF's unit, as sign-off's do.
-proc read_parasitics { odb stem } {
-  set nominal $::env(RESULTS_DIR)/$stem.spef
-  file delete $nominal
-  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) >@ stdout 2>@ stderr << [join [list \
-    [list read_db $odb] \
-    "define_process_corner -ext_model_index 0 X" \
-    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
-    [list write_spef $nominal]] "\n"]
-  foreach corner $::env(REPAIR_CORNERS) {
-    set file $::env(RESULTS_DIR)/${stem}_$corner.spef
-    set in [open $nominal]
-    set out [open $file w]
-    while { [gets $in line] >= 0 && ![regexp {^\*C_UNIT 1 PF$} $line] } {
-      puts $out $line
-    }
-    if { [eof $in] } {
-      error "repair: $nominal has no *C_UNIT 1 PF line"
-    }
-    puts $out "*C_UNIT [dict get $::env(REPAIR_CAP_SCALE) $corner] PF"
-    fcopy $in $out
-    close $in
-    close $out
-    read_spef -corner $corner $file
-  }
-}
-read_parasitics $results/5_3_fillcell.odb 5_4_repair_before
+read_corner_spefs $results/5_3_fillcell.odb 5_4_repair_before
 
 # The port budgets count from the register nearest the mean clock arrival, so the constraints
 # are read afresh on the routed parasitics. The SDC that the router wrote keeps the register
@@ -68,22 +42,6 @@ proc report_state { label } {
 }
 report_state before
 
-# pins, cells and places of every net, to find the wires that the repair invalidates
-proc net_shapes { block } {
-  set shapes {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$iterm getName] [[$inst getMaster] getName] {*}[$inst getLocation]
-    }
-    dict set shapes [$net getName] $pins
-  }
-  return $shapes
-}
 set before [net_shapes $block]
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -226,225 +184,23 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of changed nets are taken out, so that the router lays them again from new guides.
-set after [net_shapes $block]
-set rerouted 0
-dict for {name pins} $after {
-  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+set rerouted_nets [take_out_changed_wires $block $before]
+set rerouted [llength $rerouted_nets]
 utl::info FLW 960 "repair: $rerouted nets rerouted"
 
-# Metal1 and Metal2 boxes of a wire, each segment widened by the rule's half width and spacing
-proc low_wire_boxes { wire halo } {
-  set boxes {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last {}
-  set points {}
-  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    switch $op {
-      0 {
-        set layer [[$decoder getLayer] getName]
-        set last {}
-      }
-      1 - 2 {
-        # a branch starts at an earlier point of the wire
-        set layer [[$decoder getLayer] getName]
-        set jct [$decoder getJunctionValue]
-        set last [expr {[dict exists $points $jct] ? [dict get $points $jct] : {}}]
-      }
-      4 - 5 {
-        set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-        dict set points [$decoder getJunctionId] $point
-        if { $last eq "" } {
-          set last $point
-        }
-        if { $layer in {Metal1 Metal2} } {
-          lassign $last x0 y0
-          lassign $point x1 y1
-          lappend boxes [list [expr {min($x0, $x1) - $halo}] [expr {min($y0, $y1) - $halo}] \
-            [expr {max($x0, $x1) + $halo}] [expr {max($y0, $y1) + $halo}]]
-        }
-        set last $point
-      }
-      6 - 7 {
-        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        set bottom [[$via getBottomLayer] getName]
-        set top [[$via getTopLayer] getName]
-        dict set points [$decoder getJunctionId] $last
-        if { $last ne "" && ($bottom in {Metal1 Metal2} || $top in {Metal1 Metal2}) } {
-          lassign $last x y
-          lappend boxes [list [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $halo}] [expr {$y + $halo}]]
-        }
-        set layer [expr {$layer eq $bottom ? $top : $bottom}]
-      }
-    }
-  }
-  return $boxes
-}
-
-# A held clock wire stays only where no changed cell or rerouted pin lies under it. In r10 the
-# repair resized u_reg_port/_109_ (nor4_1 to nor4_2), which put its pin B under the held Metal2
-# wire of clknet_2_2__leaf_clk_reg_regs; the router reached the pin through that wire without
-# reporting it, and sign-off found the short. Such a clock net is routed again from new guides,
-# with its rule.
-set changed_boxes {}
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $placed_before $name] &&
-       [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-dict for {name pins} $after {
-  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
-    continue
-  }
-  foreach iterm [[$block findNet $name] getITerms] {
-    set box [$iterm getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if { ![dict exists $placed_before $name] ||
+       [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    lappend changed_cells $inst
   }
 }
-set bin_size 20000
-set bins {}
-foreach box $changed_boxes {
-  lassign $box x0 y0 x1 y1
-  for { set i [expr {$x0 / $bin_size}] } { $i <= $x1 / $bin_size } { incr i } {
-    for { set j [expr {$y0 / $bin_size}] } { $j <= $y1 / $bin_size } { incr j } {
-      dict lappend bins $i,$j $box
-    }
-  }
-}
-set halo [expr {[ord::microns_to_dbu $::env(REPAIR_HELD_HALO)]}]
-set released 0
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] eq "NULL" || [set wire [$net getWire]] eq "NULL" } {
-    continue
-  }
-  set hit 0
-  foreach wbox [low_wire_boxes $wire $halo] {
-    lassign $wbox wx0 wy0 wx1 wy1
-    for { set i [expr {$wx0 / $bin_size}] } { !$hit && $i <= $wx1 / $bin_size } { incr i } {
-      for { set j [expr {$wy0 / $bin_size}] } { !$hit && $j <= $wy1 / $bin_size } { incr j } {
-        if { ![dict exists $bins $i,$j] } {
-          continue
-        }
-        foreach box [dict get $bins $i,$j] {
-          lassign $box x0 y0 x1 y1
-          if { $x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1 } {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if { $hit } {
-      break
-    }
-  }
-  if { $hit } {
-    odb::dbWire_destroy $wire
-    incr released
-  }
-}
+set released [release_held_wires $block $changed_cells $rerouted_nets $::env(REPAIR_HELD_HALO)]
 utl::info FLW 975 "repair: $released held clock nets lie over a changed cell or pin and are routed again"
 global_route -end_incremental
 
-# The clock trunk keeps its wires. In r06 and in a first try on r07 the router ripped parts of
-# the trunk's wide wires while clearing the new cells and left two trunk nets open, without a
-# violation to show for it. The router never rips a net whose wire is FIXED, so the trunk's
-# wires are written again as FIXED for the routing and as ROUTED after it, each op the same.
-proc recode_wire { net type } {
-  set wire [$net getWire]
-  set ops {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    switch $op {
-      0 { lappend ops [list path [$decoder getLayer]] }
-      1 { lappend ops [list junction [$decoder getJunctionValue]] }
-      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]] }
-      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]] }
-      4 { lappend ops [list point {*}[$decoder getPoint]] }
-      5 { lappend ops [list point {*}[$decoder getPoint_ext]] }
-      6 { lappend ops [list via [$decoder getVia]] }
-      7 { lappend ops [list tech_via [$decoder getTechVia]] }
-      8 {
-        # a rect's four offsets are the data of its op and the three after it
-        set index [$decoder getJunctionId]
-        lappend ops [list rect {*}[lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]]
-      }
-      9 { lappend ops [list iterm [$decoder getITerm]] }
-      10 { lappend ops [list bterm [$decoder getBTerm]] }
-      11 { lset ops end [linsert [lindex $ops end] end [$decoder getRule]] }
-      default { error "repair: wire opcode $op of [$net getName] is not handled" }
-    }
-  }
-  odb::dbWire_destroy $wire
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach entry $ops {
-    set rest [lassign $entry kind]
-    switch $kind {
-      path { $encoder newPath [lindex $rest 0] $type {*}[lrange $rest 1 end] }
-      junction { $encoder newPath [lindex $rest 0] $type {*}[lrange $rest 1 end] }
-      short { $encoder newPathShort [lindex $rest 0] [lindex $rest 1] $type {*}[lrange $rest 2 end] }
-      vwire { $encoder newPathVirtualWire [lindex $rest 0] [lindex $rest 1] $type {*}[lrange $rest 2 end] }
-      point { $encoder addPoint {*}$rest }
-      via { $encoder addVia {*}$rest }
-      tech_via { $encoder addTechVia {*}$rest }
-      rect { $encoder addRect {*}$rest }
-      iterm { $encoder addITerm {*}$rest }
-      bterm { $encoder addBTerm {*}$rest }
-    }
-  }
-  $encoder end
-}
-
-set trunk {}
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
-    recode_wire $net FIXED
-    lappend trunk $net
-  }
-}
-utl::info FLW 969 "repair: [llength $trunk] trunk nets keep their wires"
-
-# routing and antennas
-# repair_antennas answers true after a round that found nothing, so the rounds stop on the
-# checker's own count.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while { [set antennas [check_antennas]] > 0 } {
-  if { $round == $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    utl::warn FLW 972 "repair: $antennas antenna violations left after $round rounds"
-    break
-  }
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
-}
-utl::info FLW 973 "repair: $round antenna rounds"
-
-foreach net $trunk {
-  recode_wire $net ROUTED
-}
-if { ![design_is_routed] } {
-  error "repair: unrouted nets remain"
-}
+route_around_trunk $block $::env(REPORTS_DIR)/5_4_repair_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -452,5 +208,5 @@ write_db $results/5_route.odb
 write_sdc -no_timestamp $results/5_route.sdc
 
 # the flow's own figures on the repaired layout
-read_parasitics $results/5_route.odb 5_4_repair_after
+read_corner_spefs $results/5_route.odb 5_4_repair_after
 report_state after

@@ -48,3 +48,13 @@ proc spef_corners { odb nominal prefix scale threads } {
   return $files
 }
 
+# the repair and the ECOs read their own extraction at every corner of REPAIR_CORNERS
+proc read_corner_spefs { odb stem } {
+  set scale [concat {*}[lmap corner $::env(REPAIR_CORNERS) {
+    list $corner [dict get $::env(REPAIR_CAP_SCALE) $corner]
+  }]]
+  set files [spef_corners $odb $::env(RESULTS_DIR)/$stem.spef $::env(RESULTS_DIR)/$stem $scale $::env(NUM_CORES)]
+  dict for {corner file} $files {
+    read_spef -corner $corner $file
+  }
+}
