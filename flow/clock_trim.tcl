@@ -128,7 +128,7 @@ for { set round 0 } { $round < $::env(CLOCK_TRIM_ROUNDS) } { incr round } {
   set candidates {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" || ![dict exists $domains [$net getName]] ||
-         [string match sram_clock_* [$net getName]] || [load_count $net] >= 8 } {
+         [string match sram_* [$net getName]] || [load_count $net] >= 8 } {
       continue
     }
     set loads {}

@@ -114,10 +114,11 @@ export CLOCK_TAP_REACH = 0
 export CLOCK_SRAM_LEAD = 0.85
 export CLOCK_SRAM_TOLERANCE = 0.14
 export CLOCK_SRAM_BUFFER = sg13g2_buf_8
-# The SRAM taps look further for an early net than the gates, since the tree near the east
-# FIFOs branches only late. At 800 um the tap wires added to the crowding at the mouths of
-# path B's palette channels (run r04).
-export CLOCK_SRAM_REACH = 600
+# The SRAM taps look over the whole die for an early net. Within 600 um the nearest nets came
+# 0.1 to 0.8 ns too late for 13 of 16 taps (r10), since the tree near the macro columns
+# branches only late. The feed buffer drives the long wire from its tree load.
+export CLOCK_SRAM_REACH = 3000
+export CLOCK_SRAM_FEED_BUFFER = sg13g2_buf_16
 # a tap still outside the tolerance after its rounds is resized once
 export CLOCK_SRAM_ROUNDS = 8
 export CLOCK_SRAM_BUFFER_FAST = sg13g2_buf_16

@@ -83,18 +83,18 @@ proc tap_candidates { nets x y extra reach } {
       lassign $load load_x load_y arrival
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if { $nearest eq "" || $distance < [lindex $nearest 0] } {
-        set nearest [list $distance $arrival]
+        set nearest [list $distance $arrival $load_x $load_y]
       }
     }
     if { [lindex $nearest 0] <= $reach } {
-      lappend found [list $net [lindex $nearest 1]]
+      lappend found [list $net {*}[lrange $nearest 1 3]]
     }
     if { $closest eq "" || [lindex $nearest 0] < [lindex $closest 0] } {
-      set closest [list [lindex $nearest 0] $net [lindex $nearest 1]]
+      set closest [list [lindex $nearest 0] $net {*}[lrange $nearest 1 3]]
     }
   }
   if { $found eq {} && $closest ne "" } {
-    return [list [lrange $closest 1 2]]
+    return [list [lrange $closest 1 4]]
   }
   return $found
 }
@@ -119,6 +119,12 @@ proc has_room { net inst } {
     }
   }
   return [expr {$loads < 8}]
+}
+
+proc move_beside { inst place } {
+  lassign $place x y
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {($y / $row_height) * $row_height}]
 }
 
 proc hang { inst pin_names net } {
@@ -365,15 +371,18 @@ utl::info FLW 956 [format "clock gates: %d of %d move toward the ungated mean of
 settle $moves $tolerance "clock gate"
 
 # SRAM taps
-# Each SRAM's clock pins get a buffer of their own beside them, which hangs on the tree net
-# whose load nearest to it brings the pins CLOCK_SRAM_LEAD ahead of the registers that feed
-# and capture the macro (DR-8). That takes hold repair off the data inputs. Without the
-# buffer, the long wire to the pins slowed their edge, and the macros' hold time grows with
-# the clock slew.
+# Each SRAM's clock pins get a buffer of their own beside them, fed by a second buffer on the
+# tree net that brings the pins CLOCK_SRAM_LEAD ahead of the registers that feed and capture
+# the macro (DR-8). That takes hold repair off the data inputs. Without the buffer at the
+# macro, the long wire to the pins slowed their edge, and the macros' hold time grows with
+# the clock slew. The feed stands beside its tree load, so that an early net far up the tree
+# carries a short stub only.
 lassign [tree_below $tap] tree_nets
 set lead $::env(CLOCK_SRAM_LEAD)
 set sram_reach [expr {round($::env(CLOCK_SRAM_REACH) * 1000)}]
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
+set feed_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_FEED_BUFFER)]
+set feeds {}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set sram_pins {}
 foreach entry $::sram_clock_pins {
@@ -434,8 +443,23 @@ dict for {inst pin_names} $sram_pins {
     hang $buffer A $tap
     continue
   }
+
+  # the feed buffer stands beside the tree load that it hangs on, and drives the long wire
+  set feed [odb::dbInst_create $block $feed_master sram_feed_$index]
+  $feed setLocation [expr {$x - [$feed_master getWidth] / 2}] $y
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block sram_feed_net_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm X] connect $feed_net
+  hang $buffer A $feed_net
+  dict set feeds $buffer $feed
+
   set target [expr {[mean $arrivals] - $lead}]
-  dict set moves $buffer [list $target [tap_candidates $tree_nets $x $y 1 $sram_reach] \
+  set candidates [tap_candidates $tree_nets $x $y 1 $sram_reach]
+  set earliest [lindex [lsort -real [lmap candidate $candidates { lindex $candidate 1 }]] 0]
+  puts [format "sram tap %s: %.3f ns wanted, %d tree nets in reach, the earliest at %.3f ns" \
+    [$buffer getName] $target [llength $candidates] $earliest]
+  dict set moves $buffer [list $target $candidates \
     [$inst findITerm [lindex $pin_names 0]]]
 }
 global_connect
@@ -444,6 +468,7 @@ global_connect
 # that the buffer added in its last round, comes closest to the target. The buffer's delay
 # depends on the macro's pin load and the wire, so it is measured rather than estimated.
 set penalty {}
+set places {}
 set tried {}
 set best {}
 set open [dict keys $moves]
@@ -455,16 +480,16 @@ for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr
     set added [expr {[dict exists $penalty $buffer] ? [dict get $penalty $buffer] : 0.2}]
     set choice ""
     foreach candidate $candidates {
-      lassign $candidate net arrival
+      lassign $candidate net arrival load_x load_y
       if { [dict exists $tried $buffer] && [lsearch -exact [dict get $tried $buffer] $net] >= 0 } {
         continue
       }
-      if { ![has_room $net $buffer] } {
+      if { ![has_room $net [dict get $feeds $buffer]] } {
         continue
       }
       set error [expr {abs($arrival + $added - $target)}]
       if { $choice eq "" || $error < [lindex $choice 0] } {
-        set choice [list $error $net $arrival]
+        set choice [list $error $net $arrival $load_x $load_y]
       }
     }
     if { $choice eq "" } {
@@ -472,7 +497,10 @@ for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr
       continue
     }
     lappend hung $buffer
-    hang $buffer A [lindex $choice 1]
+    set place [lrange $choice 3 4]
+    dict set places $buffer $place
+    move_beside [dict get $feeds $buffer] $place
+    hang [dict get $feeds $buffer] A [lindex $choice 1]
     dict lappend tried $buffer [lindex $choice 1]
     dict set current $buffer [lrange $choice 1 2]
   }
@@ -486,7 +514,7 @@ for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr
     set error [expr {abs($arrival - $target)}]
     dict set penalty $buffer [expr {$arrival - $load_arrival}]
     if { ![dict exists $best $buffer] || $error < [lindex [dict get $best $buffer] 0] } {
-      dict set best $buffer [list $error $net]
+      dict set best $buffer [list $error $net {*}[dict get $places $buffer]]
     }
     if { $error > $::env(CLOCK_SRAM_TOLERANCE) } {
       lappend missed $buffer
@@ -497,9 +525,16 @@ for { set round 0 } { $round < $::env(CLOCK_SRAM_ROUNDS) && $open ne {} } { incr
 }
 set open [concat $open $exhausted]
 foreach buffer $open {
-  set net [lindex [dict get $best $buffer] 1]
-  if { [has_room $net $buffer] } {
-    hang $buffer A $net
+  if { ![dict exists $best $buffer] } {
+    utl::warn FLW 954 "[$buffer getName] found no tree net with room, so its feed goes on the tap"
+    hang [dict get $feeds $buffer] A $tap
+    continue
+  }
+  lassign [dict get $best $buffer] error net load_x load_y
+  set feed [dict get $feeds $buffer]
+  if { [has_room $net $feed] } {
+    move_beside $feed [list $load_x $load_y]
+    hang $feed A $net
   }
 }
 
@@ -539,6 +574,11 @@ set wide_length [expr {round($::env(CLOCK_WIDE_LENGTH) * 1000)}]
 set widened 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" } {
+    continue
+  }
+  # A feed wire keeps the default rule. With the wide rule the feeds crossed the macro
+  # columns' Metal5 straps and overflowed global routing at path B's palettes (r14 trial).
+  if { [string match sram_feed_net_* [$net getName]] } {
     continue
   }
   set driver ""

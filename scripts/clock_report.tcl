@@ -327,7 +327,7 @@ proc stage_kind { inst } {
     return trunk
   } elseif { $master eq "sg13g2_slgcp_1" } {
     return gate
-  } elseif { [string match sram_clock_* [$inst getName]] } {
+  } elseif { [string match sram_* [$inst getName]] } {
     return tap
   }
   return buffer
