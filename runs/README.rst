@@ -144,4 +144,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - eco1 117 cells added, eco2 14
      - :doc:`r11_eco1`, :doc:`r11_eco2`
 
+   * - r13
+     - 8d8399e (repair and finish on r10's routed database)
+     - GDS, full sign-off and the project's checks
+     - +0.277 at every corner (sign-off)
+     - 0
+     - +0.040, met at every corner (sign-off)
+     - 0
+     - 0 router violations; sign-off routing, LVS, DRC (main rules) and electrical clean, failing only on stale pending rows
+     - 13 SRAM output buffers, 454 nets rerouted
+     - :doc:`r13_repair_fix`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.
