@@ -1,6 +1,7 @@
 SCAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist reset-x-netlist-bad
 
 # shift through every chain of a layout netlist, 6_final.odb by SCAN_ODB=
 scan-shift: place
@@ -17,3 +18,10 @@ reset-x:
 # the same with rst_core_n never asserted, which must fail its checks
 reset-x-bad:
 	python3 scripts/reset_x/run.py --no-core-reset; test $$? -eq 1
+
+# the same on the routed netlist, which the flow must have written, another one by NETLIST=
+reset-x-netlist:
+	python3 scripts/reset_x/run.py --netlist $(NETLIST)
+
+reset-x-netlist-bad:
+	python3 scripts/reset_x/run.py --netlist $(NETLIST) --no-core-reset; test $$? -eq 1

@@ -1,15 +1,24 @@
 # Four-state reset simulation
 
-Every control output of the block must be known once its resets have been asserted, and stay known in operation. This check simulates the RTL in Icarus with four-state values, asserts both resets, and then runs path A over a few short lines.
+Every control output of the block must be known once its resets have been asserted, and stay known in operation. This check simulates the RTL, or a gate netlist of it, in Icarus with four-state values, asserts both resets, and then runs path A over a few short lines.
 
 ## Running
 
 From the project root:
 
     make reset-x
-    make reset-x-bad        # rst_core_n never asserted, must fail
+    make reset-x-bad                # rst_core_n never asserted, must fail
+    make reset-x-netlist            # the routed netlist 6_final.v of the base flow
+    make reset-x-netlist-bad
+    make reset-x-netlist NETLIST=path/to/6_final.v
 
-The run takes under ten seconds. Files and logs go to build/checks/reset_x. The last line is `reset-x: N passed, M failed`. The exit code is 1 when a check fails and 2 when an input is missing, a tool fails or a step times out.
+The RTL run takes under ten seconds and the netlist run about two minutes. Files and logs go to build/checks/reset_x and build/checks/reset_x_netlist, or to the folder given by `--out`. The last line is `reset-x: N passed, M failed`. The exit code is 1 when a check fails and 2 when an input is missing, a tool fails or a step times out. The netlist targets do not start the flow, so a missing netlist ends the run with exit code 2.
+
+The RTL and the SRAM macros are named by design.json in the project root. Another one is given by `--design`, for example the patched sources of an ECO revision:
+
+    python3 scripts/reset_x/run.py --design build/eco/eco2/src/design.json
+
+File names in it may be absolute, relative to its own folder or relative to the project root, tried in that order.
 
 ## Method
 
@@ -53,4 +62,31 @@ These outputs are reported when unknown, but not judged, because each is qualifi
 | pix_data | pix_de | carries palette words, undefined until written |
 | reg_rdata | reg_ack | a read of an unwritten palette entry |
 | fault_layer, fault_lane, fault_line | fault_valid | come from the compared records |
-| scan_out | test mode | tied low in the RTL, stitched in layout |
+| scan_out | test mode | tied low in the RTL, stitched in the netlist |
+
+## Netlist mode
+
+With `--netlist`, the Verilog that OpenROAD writes replaces the elaborated RTL. It is read with the kit's standard-cell models (sg13g2_stdcell.v and sg13g2_udp.v) and the same SRAM models. A copy is written to netlist.v in the output folder with these changes:
+
+| Change | Reason |
+|---|---|
+| fill, decap and antenna diode instances removed | no logic function |
+| VDD, VSS, VPWR, VGND, VPB and VNB pin connections removed | the models have no power pins |
+| every flop and latch output (Q, Q_N) delayed by 0.1 ns | the models switch Q with no delay |
+
+The models switch Q in the same time step as the clock, and a clock tree buffer passes an edge on after a further zero-delay event. A flop late in the tree can therefore capture the new value of a flop early in the tree. The output delay keeps the capture on the old value, as in silicon. The clock tree buffers and clock gates keep zero delay. The delay is set by `--q-delay` (0 switches it off). Escaped identifiers are kept as written.
+
+The bench drives scan_en and test_mode low and scan_in to 0, and every check looks at ports only, so all checks run on a netlist as on the RTL. The run stops with exit code 2 if the bench ever reads a net inside the design, because a netlist need not contain it. The stitched scan_out is reported unknown in every sample, because four of the eight chains end in a flop without a reset (RESET_B tied high) whose data stays unknown.
+
+### Base netlist
+
+On the routed base netlist (78,000 instances, 11,451 flops and latches, no physical-only cells or power pins in the file), the results are:
+
+| Run | Checks passed | Samples in the functional stretch |
+|---|---|---|
+| RTL | 28 of 28 | 3,582 |
+| netlist | 28 of 28 | 3,592 |
+| netlist, `--q-delay 0` | 28 of 28 | 3,582 |
+| netlist, `--no-core-reset` | 1 of 28 (exit code 1) | 4,769 |
+
+The loss of bits behind the clock tree was not seen on this netlist, but the delay is kept, because a wrong data bit need not reach a control output. The run with the delay lasts 10 core cycles longer. This is most likely at the crossings between clk_reg and clk_core, where a capture edge less than 0.1 ns after the launch edge now takes the old value. It was not traced further.
