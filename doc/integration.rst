@@ -48,7 +48,45 @@ Both resets are asynchronous inputs, released inside the block through two-stage
 Clocks
 ------
 
-``clk_core`` and ``clk_reg`` enter at the southwest corner and are unrelated. The block's clock tree starts at the pins. Port timing counts from the mean clock arrival at each interface's port registers, so the chip's budget for the AXI bridge, the panel transmitter and the fault logic does not include the block's insertion delay.
+``clk_core`` and ``clk_reg`` enter at the southwest corner and are unrelated. The block's clock tree starts at the pins. The port budgets of the interface tables count from the mean clock arrival at the registers of each clock, so the chip's budget for the AXI bridge, the panel transmitter and the fault logic does not include the block's insertion delay. The chip's tree must deliver its own edge to the bridge, the transmitter and the fault logic at that mean arrival after the block's clock pin, at each corner. Every port register lies within 0.5 ns of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - every ``clk_core`` register (the budgets' reference)
+     - 2.116
+     - 1.388
+     - 0.978
+   * - AXI port A
+     - 2.109
+     - 1.382
+     - 0.976
+   * - AXI port B
+     - 2.148
+     - 1.417
+     - 1.008
+   * - pixel outputs
+     - 2.164
+     - 1.422
+     - 1.008
+   * - fault outputs
+     - 2.067
+     - 1.347
+     - 0.942
+   * - every ``clk_reg`` register (the budgets' reference)
+     - 1.115
+     - 0.713
+     - 0.482
+   * - register port
+     - 1.115
+     - 0.714
+     - 0.482
+
+The figures are mean clock arrivals after the clock pin on sign-off's extraction of the base revision (run r14), from ``scripts/clock_report.tcl``. The ECO revisions change no clock tree cell, and a new flop joins an existing leaf net.
 
 Pins
 ----
@@ -58,29 +96,59 @@ The pin order is the committed ``flow/pin_order.cfg``: AXI port A on the west ha
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes. The chip's TopMetal2 grid lands on them, and the block draws nothing on TopMetal2. Static IR drop inside the block is analysed with feed points where the chip's TopMetal2 straps are assumed to cross those stripes. The straps are assumed horizontal, at a pitch of 150 um for each net, with VDD straps at y = 75 um + 150 um k and VSS straps at y = 150 um + 150 um k from the block's origin. A chip grid with a wider pitch must be analysed again. The chip's own drop down to TopMetal2 adds to the block's, so the 2% limit per rail is shared between the two levels.
+The block's supply pins are its TopMetal1 stripes. The chip's TopMetal2 grid lands on them, and the block draws nothing on TopMetal2. Static IR drop inside the block is analysed with feed points where the chip's TopMetal2 straps are assumed to cross those stripes. The straps are assumed horizontal, at a pitch of 150 um for each net, with VDD straps at y = 75 um + 150 um k and VSS straps at y = 150 um + 150 um k from the block's origin. A chip grid with a wider pitch must be analysed again. The chip's own drop down to TopMetal2 adds to the block's, so the 2% limit per rail is shared between the two levels. The block takes 0.5% of it (6 mV of the 1.2 V supply) and leaves 1.5% (18 mV) to the chip's grid down to the TopMetal2 straps. Sign-off's static analysis of the block at the feed points above is well inside that share (see the README for the figure of each run).
 
 Hand-off views
 --------------
 
-For each revision (base and the two late changes) the hand-off is the GDS, the LEF abstract, Liberty timing models per corner, the netlist, SPEF, SDC and the pin order. ``make views`` builds them from the finished database into ``build/views``:
+``make views`` builds the views of each revision from its finished database into ``build/views/base``, ``build/views/eco1`` and ``build/views/eco2`` (``make views-base`` and so on for one revision). The revisions share the outline, the pins and the pin order.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``6_final.gds``
+   * - ``scanout_lockstep.gds``
      - the layout, with the SRAM macros' own layouts merged
    * - ``scanout_lockstep.lef``
      - the abstract with its pins and blockages
    * - ``scanout_lockstep_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models, each written in a session with its corner alone
-   * - ``6_final.v``
+   * - ``scanout_lockstep.v``
      - the netlist, with scan inserted
-   * - ``6_final.spef``
-     - the flow's extraction at the nominal corner
-   * - ``scanout_lockstep.sdc``
-     - the functional constraints, written out with their sourced parts
+   * - ``scanout_lockstep_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the extraction, with the capacitance at the slow and fast corners scaled by 1.12 and 0.88 as in sign-off
+   * - ``scanout_lockstep_func.sdc``, ``scanout_lockstep_shift.sdc``
+     - the constraints of each mode, written out with their sourced parts
+   * - ``scanout_lockstep_pins.csv``
+     - every pin with its direction, layer, edge and position
 
-The timing models were written from the flow's constraints, which give ``clk_core`` and ``clk_reg`` a driving cell, so their arcs include that cell's delay. The chip's own constraints should drive the clock pins from the real source. The views of run r05 were built, but no chip-level timing has been run on them.
+The timing models are written from the functional constraints without their driving cell on the inputs, because a model would otherwise count that cell's delay into every arc. The chip's own constraints drive the clock and data pins from their real sources. No chip-level timing has been run on the views.
+
+The outputs ``axi_a_araddr[3:0]``, ``axi_b_araddr[3:0]``, ``axi_a_arlen[7:4]`` and ``axi_b_arlen[7:3]`` are constant, because bursts start on 16-byte boundaries and are never longer than the read managers ask, so the models give them no clock-to-output arc. Path A's read manager counts its beats and reads ``axi_a_rlast`` only in a simulation assertion, so that input is left unconnected in the netlist and has no timing arc.
+
+Revisions
+---------
+
+The two revisions are ECOs on the base revision's routed database, each built on its own. Their behaviour at the ports and registers is specified in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Ports
+     - Registers
+     - Interrupt
+   * - ``eco1``
+     - none
+     - none. Record word 2 (the telltale signature) takes only pixels whose telltale alpha is nonzero.
+     - none
+   * - ``eco2``
+     - none
+     - ``STATUS`` bit 8 (``Q_OVERFLOW``, W1C) and ``IRQ_EN`` bit 8
+     - ``fault_irq`` also rises while ``Q_OVERFLOW`` and its enable are both set
+
+Metal fill
+----------
+
+The block carries no metal fill. Its layout passes the kit's main DRC rules without fill, and density is left to the chip's fill, which must cover the block's area as well.

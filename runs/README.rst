@@ -155,4 +155,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 13 SRAM output buffers, 454 nets rerouted
      - :doc:`r13_repair_fix`
 
+   * - r14
+     - 216131f (tree to GDS on r10's placement)
+     - GDS, full sign-off and the project's checks
+     - +0.394 at every corner (sign-off)
+     - 0
+     - +0.054, met at every corner (sign-off)
+     - 0
+     - 0 router violations; SIGNOFF PASS
+     - 78,286 instances, 55% utilisation; 22 of 22 SRAM clock pins in their window
+     - :doc:`r14_sram_taps`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.
