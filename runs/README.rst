@@ -166,4 +166,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 78,286 instances, 55% utilisation; 22 of 22 SRAM clock pins in their window
      - :doc:`r14_sram_taps`
 
+   * - r15
+     - 03549fc (ECO scripts on r14's database)
+     - eco1 and eco2 to GDS, 18 sign-off checks each
+     - +0.394 (eco1), +0.387 (eco2), sign-off
+     - 0
+     - +0.054 (both, sign-off)
+     - not run
+     - 0 router violations; DRC, LVS and routing checks not run
+     - eco1 117 cells added and 12 removed, eco2 14 added
+     - :doc:`r15_eco_on_r14`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -38,7 +38,19 @@ Figures of the base revision from run r14: sign-off figures from `signoff run` i
 
 ## Revisions
 
-The two late changes of the requirements are ECOs on the base revision's routed database, each on its own: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/`, their ECO scripts in `flow/eco1.tcl` and `flow/eco2.tcl`, and their sign-off configurations in `signoff/eco1.toml` and `signoff/eco2.toml`. Whether the two scripts also apply one after the other was not tried. On r13's database, `make eco1` added 117 cells, removed 12 repair buffers, moved none and routed 315 nets again, with setup and hold unchanged, and `signoff run -D rev=eco1 --only lock,design,equiv,frozen` passed those four checks (equivalence to the patched RTL's synthesis, with the base's netlist for untouched modules). eco2 on r13 was stopped before it finished, in favour of r14. Neither revision has had a full sign-off run.
+The two late changes of the requirements are ECOs on the base revision's routed database, each on its own: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/`, their ECO scripts in `flow/eco1.tcl` and `flow/eco2.tcl`, and their sign-off configurations in `signoff/eco1.toml` and `signoff/eco2.toml`. Whether the two scripts also apply one after the other was not tried. Run r15 built both on r14's database (`runs/r15_eco_on_r14.rst`). Neither has had a full sign-off run: each ran `signoff run -D rev=eco1` (or `eco2`) with the 18 checks that fitted the session, which gives SIGNOFF PARTIAL and no verdict on mutants, gate simulation, size, rtl, macros, grid, routing, power, IR, DRC, LVS or goals.
+
+| Figure | eco1 | eco2 |
+|---|---|---|
+| Cells added, removed, moved (ECO script) | 117, 12, 0 | 14, 0, 0 |
+| Nets routed again (ECO script) | 315 | 41 |
+| Sign-off frozen figures: added, removed, moved, resized | 119, 14, 0, 0 | 14, 0, 0, 0 |
+| Frozen check (outline, pins, pin order, clock tree, placement) | pass | pass |
+| Equivalence to the patched RTL's synthesis | pass | pass |
+| Bench, coverage, structure, crossings, electrical, slack, clocks, constraints | pass (18 of 18 run) | pass (18 of 18 run) |
+| Setup, hold (sign-off) | +0.394 ns, +0.054 ns | +0.387 ns, +0.054 ns |
+| Scan shift, 8 chains | 25 of 25 | 25 of 25 |
+| Four-state reset on the routed netlist | 28 of 28 | 28 of 28 |
 
 ## What is closed and what is open
 
@@ -48,7 +60,7 @@ The base revision closes with run r14 (flow of commit 216131f): SIGNOFF PASS and
 
 Open:
 - r14 was built stage by stage in a work folder of its own from r10's placement, not by one `make signoff` from a clean checkout. Synthesis, floorplan and placement are those of r10, whose inputs have not changed since.
-- The ECO revisions have not had a full sign-off run, and the views were built on earlier results (`make views` was run on r10's predecessors, not on r14 and its revisions).
+- The ECO revisions have not had a full sign-off run (above), so neither is signed off. The views were built with `make views-base` on r14 and `make views-eco1` on r15's eco1; eco2's views were not built in this session.
 - Release 1.0: one `make signoff` from a clean checkout that builds the base and both revisions and runs `signoff run --release --record` on each has not been made, so no revision is released.
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
 - The cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`).
