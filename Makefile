@@ -1,4 +1,3 @@
-FLOW_THREADS ?= 8
 SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
@@ -41,6 +40,7 @@ check-floorplan-bad: place
 ci:
 	bash scripts/ci.sh
 
-# every result from a clean checkout to GDS, then sign-off and the project's own checks; hours, outside CI
+# the release run: the base from a clean checkout to GDS, both ECO revisions on it, sign-off
+# with --release --record and the project's own checks on each, and the views; hours, outside CI
 signoff: final
 	bash scripts/signoff_all.sh

@@ -1,4 +1,7 @@
 ECO_REVISIONS = eco1 eco2
+# pinned as the base's stages are, at the count of r15
+ECO_THREADS ?= 4
+$(ECO_REVISIONS) $(addsuffix -synth,$(ECO_REVISIONS)): FLOW_THREADS = $(ECO_THREADS)
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 ECO_RESULTS_ROOT = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep
 eco_results = $(ECO_RESULTS_ROOT)/$(1)

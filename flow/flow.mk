@@ -2,7 +2,12 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 8
+# Thread counts are pinned, since the placer's and the detailed router's results change with
+# them. Each stage runs at the count of the run that closed it: synthesis, floorplan and
+# placement at 8 (r10), the tree to the finish at 7 (r14), each ECO at 4 (eco.mk, r15).
+# FLOW_THREADS=N on the command line sets every stage of the base.
+FLOW_THREADS_PLACE ?= 8
+FLOW_THREADS ?= 7
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep/base
 
@@ -46,6 +51,8 @@ define flow_stage
 endef
 
 .PHONY: synth floorplan place cts grt route repair final gds flow-report flow-picture flow-layout-picture
+
+synth floorplan place: FLOW_THREADS = $(FLOW_THREADS_PLACE)
 
 synth:
 	$(call flow_stage,synth,,synthesis,$(FLOW_SYNTH_INPUTS),1_synth.odb,\

@@ -14,18 +14,3 @@ scanout_lockstep-base,setup_slack_ns,0.393999
 scanout_lockstep-base,synth_cells,54007
 scanout_lockstep-base,timed_endpoints,51127
 scanout_lockstep-base,wire_length_um,4.28888e+06
-scanout_lockstep-eco,bench_check_latency_cycles,14
-scanout_lockstep-eco,bench_pixels_per_cycle,2
-scanout_lockstep-eco,cell_area_um2,1.4363e+06
-scanout_lockstep-eco,core_area_um2,5.33725e+06
-scanout_lockstep-eco,die_area_um2,5.44365e+06
-scanout_lockstep-eco,excepted_endpoints,3540
-scanout_lockstep-eco,exceptions,16
-scanout_lockstep-eco,hold_slack_ns,-0.016934
-scanout_lockstep-eco,max_delays_ns,8.4
-scanout_lockstep-eco,period_ns,8.417
-scanout_lockstep-eco,power_mw,81.3114
-scanout_lockstep-eco,setup_slack_ns,0.282609
-scanout_lockstep-eco,synth_cells,54007
-scanout_lockstep-eco,timed_endpoints,51120
-scanout_lockstep-eco,wire_length_um,4.27224e+06

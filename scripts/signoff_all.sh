@@ -1,40 +1,90 @@
 #!/usr/bin/env bash
-# sign-off of the routed block, then the project's own checks on the same database
+# Release run: sign-off of the routed base revision and the project's own checks on the same
+# database; the two ECO revisions built on it, each signed off and checked the same way; and
+# the hand-off views of all three. make signoff calls this after make final.
+#
+# Cores: the base's sign-off (SIGNOFF_CORES) runs beside the two ECO builds (ECO_THREADS each);
+# each revision's sign-off starts when its build ends. Sign-off locks runs/signoff.csv while
+# it records, so recorded runs may overlap.
 set -uo pipefail
-results=build/flow/results/ihp-sg13g2/scanout_lockstep/base
-final=$results/6_final.odb
-mkdir -p build/signoff_all
-passed=0
-failed=0
+root=build/flow/results/ihp-sg13g2/scanout_lockstep
+log=build/signoff_all
+cores=${SIGNOFF_CORES:-6}
+# --release --record by default; SIGNOFF_ARGS= (empty) for a run that records nothing
+args=${SIGNOFF_ARGS---release --record}
+mkdir -p $log
+rm -f $log/*.log $log/*.status
 
+# step NAME COMMAND...: runs the command with its output in NAME.log and its result in NAME.status
 step() {
   local name=$1
   shift
-  if "$@" >build/signoff_all/$name.log 2>&1; then
+  if "$@" >$log/$name.log 2>&1; then
+    echo pass >$log/$name.status
     echo "signoff-all: $name passed"
-    passed=$((passed + 1))
   else
-    echo "signoff-all: $name FAILED (build/signoff_all/$name.log)"
-    failed=$((failed + 1))
+    echo fail >$log/$name.status
+    echo "signoff-all: $name FAILED ($log/$name.log)"
   fi
-  tail -2 build/signoff_all/$name.log
+  tail -2 $log/$name.log
 }
 
-if [ ! -f "$final" ]; then
-  echo "signoff-all: missing $final"
+# the checks of one revision on its final database; the base adds its clock report, the
+# proof and the floorplan check, which an ECO cannot change
+revision() {
+  local rev=$1 results=$root/$1
+  if [ ! -f $results/6_final.odb ] || [ ! -f $results/6_final.v ]; then
+    echo "signoff-all: $rev: missing $results/6_final.odb or 6_final.v"
+    echo fail >$log/$rev-build.status
+    return
+  fi
+  # an OPEN verdict exits 0 with its misses in signoff/pending, a FAIL exits 1
+  step $rev-signoff signoff run signoff/scanout_lockstep.toml -D rev=$rev -j $cores $args \
+    --out build/signoff/$rev
+  step $rev-scan-shift python3 scripts/scan_shift/run.py --odb $results/6_final.odb \
+    --out build/checks/scan_shift_$rev
+  local design=design.json
+  [ $rev = base ] || design=eco/$rev/design.json
+  step $rev-reset-x-netlist python3 scripts/reset_x/run.py --design $design \
+    --netlist $results/6_final.v --out build/checks/reset_x_netlist_$rev
+  if [ $rev = base ]; then
+    # the clock report reads sign-off's extraction of each corner
+    step base-clock env CLOCK_ODB=$results/6_final.odb CLOCK_SPEF_DIR=build/signoff/base/parasitics \
+      openroad -no_init -exit scripts/clock_report.tcl
+    step base-reset-x python3 scripts/reset_x/run.py
+    step base-formal make formal
+    step base-check-floorplan env CHECK_ODB=$results/3_place.odb openroad -no_init -exit \
+      scripts/check_floorplan.tcl
+  else
+    step $rev-reset-x python3 scripts/reset_x/run.py --design $design --out build/checks/reset_x_$rev
+  fi
+}
+
+if [ ! -f $root/base/6_final.odb ]; then
+  echo "signoff-all: missing $root/base/6_final.odb"
   echo "signoff-all: 0 passed, 1 failed"
   exit 2
 fi
 
-# an OPEN verdict exits 0 with its misses in signoff/pending, a FAIL exits 1
-# SIGNOFF_ARGS passes options such as --record
-step signoff signoff run signoff/scanout_lockstep.toml -j ${SIGNOFF_CORES:-6} ${SIGNOFF_ARGS:-} --out build/signoff/full
-# the clock report reads sign-off's extraction of each corner
-step clock env CLOCK_ODB=$final CLOCK_SPEF_DIR=build/signoff/full/parasitics openroad -no_init -exit scripts/clock_report.tcl
-step scan-shift python3 scripts/scan_shift/run.py --odb $final
-step reset-x python3 scripts/reset_x/run.py
-step formal make formal
-step check-floorplan env CHECK_ODB=$results/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# each branch ends with its views, which read the revision's final results in sessions of
+# their own, one corner at a time
+( revision base
+  step base-views make --no-print-directory views-base ) &
+for rev in eco1 eco2; do
+  ( step $rev-build make --no-print-directory $rev
+    if [ "$(cat $log/$rev-build.status)" = pass ]; then
+      revision $rev
+      step $rev-views make --no-print-directory views-$rev
+    fi ) &
+done
+wait
 
+# 8 steps for the base and 6 for each ECO revision; a step that never ran counts as failed
+expected=20
+passed=$(grep -lx pass $log/*.status | wc -l)
+failed=$((expected - passed))
+for status in $log/*.status; do
+  printf '%-28s %s\n' "$(basename $status .status)" "$(cat $status)"
+done | tee $log/summary.txt
 echo "signoff-all: $passed passed, $failed failed"
-[ "$failed" = 0 ]
+[ "$passed" = "$expected" ]
