@@ -177,4 +177,26 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - eco1 117 cells added and 12 removed, eco2 14 added
      - :doc:`r15_eco_on_r14`
 
+   * - r16
+     - 03549fc (r15's databases)
+     - full sign-off of eco1 and eco2 without ``--record``
+     - +0.394 (eco1), +0.387 (eco2), sign-off
+     - 0
+     - +0.054 (both, sign-off)
+     - not run
+     - 0 markers, LVS clean; 30 checks passed on each, record failed (no row)
+     - eco_cells_changed 119 (eco1), 14 (eco2) of 300
+     - :doc:`r16_eco_full_signoff`
+
+   * - r17
+     - b15dec4 (eco2's script on r15's eco1)
+     - GDS, scan shift
+     - -0.048 (flow's extraction)
+     - not read
+     - +0.054 (flow's extraction)
+     - not run
+     - 0 router violations; 2 antenna violations left
+     - 14 cells added; not signed off
+     - :doc:`r17_eco2_after_eco1`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -4,7 +4,7 @@ A dual-path display scanout lockstep checker for a 130 nm automotive instrument-
 
 ![routed layout, run r14](runs/pictures/r14_final.png)
 
-The routed layout of run r14 (flow of commit 216131f on the placement of commit 870103d): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue. The base revision is **signed off**: the full `signoff` run on r14 with `--record` ended with SIGNOFF PASS for `scanout_lockstep-base` (29 checks passed, 5 not applicable), and the project's own checks pass on the same database: the clock report (52 of 52, skew 0.589 ns against 0.6 ns, every SRAM clock pin inside its lead window), the scan shift through all 8 chains, the four-state reset simulation of the RTL and of the routed netlist, the checker proof and the floorplan check. `signoff/pending` is empty. The two late changes are built as ECOs on r14's database but not yet signed off in full, and release 1.0 has not been made (below). The run records are in `runs/`, and the clock tree over the floorplan is in `runs/pictures/r14_tree.png`.
+The routed layout of run r14 (flow of commit 216131f on the placement of commit 870103d): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue. The base revision is **signed off**: the full `signoff` run on r14 with `--record` ended with SIGNOFF PASS for `scanout_lockstep-base` (29 checks passed, 5 not applicable), and the project's own checks pass on the same database: the clock report (52 of 52, skew 0.589 ns against 0.6 ns, every SRAM clock pin inside its lead window), the scan shift through all 8 chains, the four-state reset simulation of the RTL and of the routed netlist, the checker proof and the floorplan check. `signoff/pending` is empty. The two late changes are built as ECOs on r14's database (run r15) and pass every check of a full `signoff` run but the record, which fails because that run wrote no row (run r16, without `--record`); release 1.0 has not been made at this commit (below). The run records are in `runs/`, and the clock tree over the floorplan is in `runs/pictures/r14_tree.png`.
 
 ## RTL freeze
 
@@ -38,7 +38,9 @@ Figures of the base revision from run r14: sign-off figures from `signoff run` i
 
 ## Revisions
 
-The two late changes of the requirements are ECOs on the base revision's routed database, each on its own: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/`, their ECO scripts in `flow/eco1.tcl` and `flow/eco2.tcl`, and their sign-off configurations in `signoff/eco1.toml` and `signoff/eco2.toml`. Whether the two scripts also apply one after the other was not tried. Run r15 built both on r14's database (`runs/r15_eco_on_r14.rst`). Neither has had a full sign-off run: each ran `signoff run -D rev=eco1` (or `eco2`) with the 18 checks that fitted the session, which gives SIGNOFF PARTIAL and no verdict on mutants, gate simulation, size, rtl, macros, grid, routing, power, IR, DRC, LVS or goals.
+The two late changes of the requirements are ECOs on the base revision's routed database, each on its own: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/`, their ECO scripts in `flow/eco1.tcl` and `flow/eco2.tcl`, and their sign-off configurations in `signoff/eco1.toml` and `signoff/eco2.toml`. Run r15 built both on r14's database (`runs/r15_eco_on_r14.rst`), and run r16 ran `signoff run -D rev=eco1` (and `eco2`) in full on them without `--record` (`runs/r16_eco_full_signoff.rst`): on each, 30 checks passed, among them mutants, gate simulation, rtl, routing, DRC, LVS, IR and the goals, and the record check failed because `runs/signoff.csv` has no row for the revision yet. So neither is signed off at this commit; `make signoff` runs each with `--release --record`.
+
+The two scripts apply one after the other only in part (run r17, `runs/r17_eco2_after_eco1.rst`): eco2's script runs on eco1's database to a routed GDS with the same 14 cells and a passing scan shift, but the result misses setup by 0.048 ns at the slow corner on eco2's own unsized overflow-flag logic and keeps two antenna violations, so the combination is not signed off and no combined revision exists.
 
 | Figure | eco1 | eco2 |
 |---|---|---|
@@ -47,8 +49,11 @@ The two late changes of the requirements are ECOs on the base revision's routed 
 | Sign-off frozen figures: added, removed, moved, resized | 119, 14, 0, 0 | 14, 0, 0, 0 |
 | Frozen check (outline, pins, pin order, clock tree, placement) | pass | pass |
 | Equivalence to the patched RTL's synthesis | pass | pass |
-| Bench, coverage, structure, crossings, electrical, slack, clocks, constraints | pass (18 of 18 run) | pass (18 of 18 run) |
+| Sign-off checks passed in full (r16), the record aside | 30 | 30 |
+| Mutants (all, control), coverage (lines, branches) | 30 of 30, 20 of 20; 99.7%, 99.0% | 30 of 30, 20 of 20; 99.7%, 99.0% |
+| DRC, LVS, routing, IR | clean, clean, clean, 0.133% | clean, clean, clean, 0.133% |
 | Setup, hold (sign-off) | +0.394 ns, +0.054 ns | +0.387 ns, +0.054 ns |
+| Goal `eco_cells_changed` (at most 300) | 119 | 14 |
 | Scan shift, 8 chains | 25 of 25 | 25 of 25 |
 | Four-state reset on the routed netlist | 28 of 28 | 28 of 28 |
 
@@ -60,8 +65,8 @@ The base revision closes with run r14 (flow of commit 216131f): SIGNOFF PASS and
 
 Open:
 - r14 was built stage by stage in a work folder of its own from r10's placement, not by one `make signoff` from a clean checkout. Synthesis, floorplan and placement are those of r10, whose inputs have not changed since.
-- The ECO revisions have not had a full sign-off run (above), so neither is signed off. The views were built with `make views-base` on r14 and `make views-eco1` on r15's eco1; eco2's views were not built in this session.
-- Release 1.0: one `make signoff` from a clean checkout that builds the base and both revisions and runs `signoff run --release --record` on each has not been made, so no revision is released.
+- The ECO revisions pass every check in a full run but the record (r16), and no run with `--record` or `--release` has been made on them, so neither is signed off. The views were built with `make views-base` on r14 and `make views-eco1` and `views-eco2` on r15's revisions.
+- Release 1.0: `make signoff` now builds, from a clean checkout, the base and both revisions, runs `signoff run --release --record` and the project's own checks on each, and builds the views (`scripts/signoff_all.sh`); it has not ended at this commit, so no revision is released.
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
 - The cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`).
 
@@ -76,6 +81,8 @@ These were found by bench probes, unit benches, flow runs and reasoning, and are
 - The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the read managers' unit benches (`make unit`, `tb/unit/`), which show both limits exactly and the resynchronisation one word beyond them. The project bench does not reach them.
 - The watchdog for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench.
 - Clock skew at the slow corner is 0.589 ns against the 0.6 ns limit, with 11 ps to spare, and the worst net capacitance 297 fF against 300 fF.
+- eco2's script adds single-drive gates and does not size them: its overflow-flag path has slews up to 1.85 ns and +0.618 ns of setup at the slow corner on the base (r15), and misses by 0.048 ns when the cells sit on other free sites after eco1 (r17).
+- Sign-off's mutant draw puts none of its 50 mutants in either revision's changed logic (r16), so the mutants figure says nothing about the changes; they are tested by the revisions' bench runs and coverage only.
 - In the routed netlist `scan_out` stays unknown in the four-state reset simulation, because four of the eight chains end in a flop whose reset is tied off. It is reported there and not judged.
 
 ## Building and testing
@@ -90,7 +97,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final` | the flow into `build/flow`, each stage rerun when the content of its inputs changes. `route` trims the tree on the global-route parasitics before the detailed router, and `repair` mends hold, slew, capacitance and clock pin slew on the routed database with its own extraction at every corner |
-| `make signoff` | the flow to GDS, then `signoff run` in full and the project's own checks (hours, outside CI) |
+| `make signoff` | the release run: the base's flow to GDS, then beside its `signoff run --release --record` and own checks the builds of eco1 and eco2, then each revision's sign-off, scan shift and reset simulations, and the views of all three; a summary in `build/signoff_all/summary.txt` (about five and a half hours, outside CI) |
 | `make unit` | the read managers' unit benches at the late-word limits, in CI with `make unit-bad` |
 | `make scan-shift`, `reset-x`, `reset-x-netlist`, `formal` | scan shift through every chain, the four-state reset simulation of the RTL and of a routed netlist (`NETLIST=`), the checker proof |
 | `make early` | `signoff run --early` on the placed database |
@@ -100,6 +107,8 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make views` | the hand-off views of base, eco1 and eco2 into `build/views/<revision>` (GDS, LEF, a Liberty model and SPEF per corner, netlist, the SDC of each mode, the pin table); `make views-base` and so on for one revision, each from its finished results |
 | `make eco1`, `make eco2` | each late change as an ECO on a copy of the base's final database, finished as the flow variant of its name, judged by `signoff run signoff/scanout_lockstep.toml -D rev=eco1` (or `eco2`). The revision's synthesis keeps the base's netlist of every module whose file the patch leaves alone (`eco/keep_modules.py`) |
 | `make -f eco/eco.mk eco-src`, `eco-sim` (`ECO_REV=eco1` or `eco2`) | the late changes' patches applied to a copy of the sources under `build/eco`, and the bench on it |
+
+Thread counts are pinned, because the placer's and the routers' results change with them: 8 threads up to placement, 7 from the clock tree to the finish and 4 for each ECO (`FLOW_THREADS_PLACE`, `FLOW_THREADS`, `ECO_THREADS`), the counts of the runs that closed each part (r10, r14, r15). At these counts a clean checkout's placement and tree databases came out identical to r10's and r14's.
 
 `build/` holds every generated file and is not committed.
 
