@@ -1,7 +1,7 @@
 ECO_REVISIONS = eco1 eco2
 # pinned as the base's stages are, at the count of r15
 ECO_THREADS ?= 4
-$(ECO_REVISIONS) $(addsuffix -synth,$(ECO_REVISIONS)): FLOW_THREADS = $(ECO_THREADS)
+$(ECO_REVISIONS) $(addsuffix -synth,$(ECO_REVISIONS)) $(addprefix eco-build-,$(ECO_REVISIONS)): FLOW_THREADS = $(ECO_THREADS)
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 ECO_RESULTS_ROOT = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep
 eco_results = $(ECO_RESULTS_ROOT)/$(1)
@@ -28,9 +28,30 @@ $(addsuffix -synth,$(ECO_REVISIONS)): %-synth: $(ECO_RESULTS_ROOT)/%/1_2_yosys.v
 
 # The revision starts from a copy of the base's final database and ends as a variant of
 # its own. ORFS's run target drops the script's exit status, so the fill database is
-# removed first and checked after.
+# removed first and checked after. A stamp hashes the build's inputs by content (the base's
+# final database, constraints and chains, the revision's synthesis, the scripts and the
+# configuration), and the build is skipped while they and its results stand.
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_common.tcl eco_finish.tcl reroute.tcl spef_corners.tcl)
+eco_inputs = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc \
+  $(wildcard $(ECO_BASE_RESULTS)/scan_chains.txt) $(call eco_results,$(1))/1_2_yosys.v \
+  $(FLOW_ROOT)/flow/$(1).tcl $(ECO_SCRIPTS) $(FLOW_CONFIG)
+eco_hash = { echo '$(FLOW_ARGS)'; sha256sum $(call eco_inputs,$(1)) | cut -c1-64; } | sha256sum | cut -c1-32
+
 $(ECO_REVISIONS): %: %-synth
 	test -f $(ECO_BASE_RESULTS)/6_final.odb && test -f $(ECO_BASE_RESULTS)/6_final.sdc
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$($(call eco_hash,$*)); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$* 2>/dev/null)" ] && \
+	  [ -f $(call eco_results,$*)/6_final.odb ] && [ -f $(call eco_results,$*)/6_final.gds ]; then \
+	  echo "$*: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$* && \
+	  $(MAKE) --no-print-directory eco-build-$* && \
+	  echo $$hash > $(FLOW_STAMPS)/$*; \
+	fi
+
+.PHONY: $(addprefix eco-build-,$(ECO_REVISIONS))
+$(addprefix eco-build-,$(ECO_REVISIONS)): eco-build-%:
 	cp $(ECO_BASE_RESULTS)/6_final.odb $(call eco_results,$*)/eco_base.odb
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(call eco_results,$*)/eco_base.sdc
 	rm -f $(addprefix $(call eco_results,$*)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.gds \

@@ -4,14 +4,16 @@
 # the hand-off views of all three. make signoff calls this after make final.
 #
 # Cores: the base's sign-off (SIGNOFF_CORES) runs beside the two ECO builds (ECO_THREADS each);
-# each revision's sign-off starts when its build ends. Sign-off locks runs/signoff.csv while
-# it records, so recorded runs may overlap.
+# each revision's sign-off starts when its build ends, or at once when its stamp shows the
+# build's inputs unchanged.
 set -uo pipefail
 root=build/flow/results/ihp-sg13g2/scanout_lockstep
 log=build/signoff_all
 cores=${SIGNOFF_CORES:-6}
-# --release --record by default; SIGNOFF_ARGS= (empty) for a run that records nothing
-args=${SIGNOFF_ARGS---release --record}
+# --release by default, which compares each revision's figures with runs/signoff.csv. Sign-off
+# will not record in a release ("CI and releases compare figures with the record; write it in
+# a run of your own"), so the rows come from an earlier run with --record.
+args=${SIGNOFF_ARGS---release}
 mkdir -p $log
 rm -f $log/*.log $log/*.status
 
