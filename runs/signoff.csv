@@ -14,3 +14,35 @@ scanout_lockstep-base,setup_slack_ns,0.393999
 scanout_lockstep-base,synth_cells,54007
 scanout_lockstep-base,timed_endpoints,51127
 scanout_lockstep-base,wire_length_um,4.28888e+06
+scanout_lockstep-eco1,bench_check_latency_cycles,14
+scanout_lockstep-eco1,bench_pixels_per_cycle,2
+scanout_lockstep-eco1,cell_area_um2,1.43096e+06
+scanout_lockstep-eco1,core_area_um2,5.33725e+06
+scanout_lockstep-eco1,die_area_um2,5.44365e+06
+scanout_lockstep-eco1,eco_cells_changed,119
+scanout_lockstep-eco1,excepted_endpoints,3564
+scanout_lockstep-eco1,exceptions,16
+scanout_lockstep-eco1,hold_slack_ns,0.053536
+scanout_lockstep-eco1,max_delays_ns,8.4
+scanout_lockstep-eco1,period_ns,8.417
+scanout_lockstep-eco1,power_mw,82.0834
+scanout_lockstep-eco1,setup_slack_ns,0.393955
+scanout_lockstep-eco1,synth_cells,54078
+scanout_lockstep-eco1,timed_endpoints,51152
+scanout_lockstep-eco1,wire_length_um,4.29941e+06
+scanout_lockstep-eco2,bench_check_latency_cycles,14
+scanout_lockstep-eco2,bench_pixels_per_cycle,2
+scanout_lockstep-eco2,cell_area_um2,1.42959e+06
+scanout_lockstep-eco2,core_area_um2,5.33725e+06
+scanout_lockstep-eco2,die_area_um2,5.44365e+06
+scanout_lockstep-eco2,eco_cells_changed,14
+scanout_lockstep-eco2,excepted_endpoints,3558
+scanout_lockstep-eco2,exceptions,16
+scanout_lockstep-eco2,hold_slack_ns,0.053536
+scanout_lockstep-eco2,max_delays_ns,8.4
+scanout_lockstep-eco2,period_ns,8.417
+scanout_lockstep-eco2,power_mw,82.1874
+scanout_lockstep-eco2,setup_slack_ns,0.387193
+scanout_lockstep-eco2,synth_cells,54003
+scanout_lockstep-eco2,timed_endpoints,51139
+scanout_lockstep-eco2,wire_length_um,4.30059e+06
