@@ -31,8 +31,9 @@ step() {
   tail -2 $log/$name.log
 }
 
-# the checks of one revision on its final database; the base adds its clock report, the
-# proof and the floorplan check, which an ECO cannot change
+# the checks of one revision on its final database, and its views; the base adds its clock
+# report, the proof and the floorplan check, which an ECO cannot change. Sign-off runs in the
+# background while the other checks run, since only the clock report reads its results.
 revision() {
   local rev=$1 results=$root/$1
   if [ ! -f $results/6_final.odb ] || [ ! -f $results/6_final.v ]; then
@@ -42,7 +43,8 @@ revision() {
   fi
   # an OPEN verdict exits 0 with its misses in signoff/pending, a FAIL exits 1
   step $rev-signoff signoff run signoff/scanout_lockstep.toml -D rev=$rev -j $cores $args \
-    --out build/signoff/$rev
+    --out build/signoff/$rev &
+  local signoff_job=$!
   step $rev-scan-shift python3 scripts/scan_shift/run.py --odb $results/6_final.odb \
     --out build/checks/scan_shift_$rev
   local design=design.json
@@ -50,15 +52,20 @@ revision() {
   step $rev-reset-x-netlist python3 scripts/reset_x/run.py --design $design \
     --netlist $results/6_final.v --out build/checks/reset_x_netlist_$rev
   if [ $rev = base ]; then
-    # the clock report reads sign-off's extraction of each corner
-    step base-clock env CLOCK_ODB=$results/6_final.odb CLOCK_SPEF_DIR=build/signoff/base/parasitics \
-      openroad -no_init -exit scripts/clock_report.tcl
     step base-reset-x python3 scripts/reset_x/run.py
     step base-formal make formal
     step base-check-floorplan env CHECK_ODB=$results/3_place.odb openroad -no_init -exit \
       scripts/check_floorplan.tcl
   else
     step $rev-reset-x python3 scripts/reset_x/run.py --design $design --out build/checks/reset_x_$rev
+  fi
+  # the views read the revision's final results in sessions of their own, one corner at a time
+  step $rev-views make --no-print-directory views-$rev
+  wait $signoff_job
+  if [ $rev = base ]; then
+    # the clock report reads sign-off's extraction of each corner
+    step base-clock env CLOCK_ODB=$results/6_final.odb CLOCK_SPEF_DIR=build/signoff/base/parasitics \
+      openroad -no_init -exit scripts/clock_report.tcl
   fi
 }
 
@@ -68,15 +75,11 @@ if [ ! -f $root/base/6_final.odb ]; then
   exit 2
 fi
 
-# each branch ends with its views, which read the revision's final results in sessions of
-# their own, one corner at a time
-( revision base
-  step base-views make --no-print-directory views-base ) &
+revision base &
 for rev in eco1 eco2; do
   ( step $rev-build make --no-print-directory $rev
     if [ "$(cat $log/$rev-build.status)" = pass ]; then
       revision $rev
-      step $rev-views make --no-print-directory views-$rev
     fi ) &
 done
 wait
