@@ -11,3 +11,14 @@ reason = "eco1 adds tt_update and first_tt for each lane as new clock sinks, ren
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 300
+
+# faults planted in the change, since the mutant draw seldom falls on it
+[[fault]]
+patch = "tests/cases/faults/eco1_path_a_alpha.patch"
+build = "make -f eco/eco.mk eco-src ECO_REV=eco1"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco1_path_b_hold.patch"
+build = "make -f eco/eco.mk eco-src ECO_REV=eco1"
+fails = "bench"

@@ -10,3 +10,14 @@ reason = "eco2 adds two flops, the overflow flag and its interrupt enable, which
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 300
+
+# faults planted in the change, since the mutant draw seldom falls on it
+[[fault]]
+patch = "tests/cases/faults/eco2_not_sticky.patch"
+build = "make -f eco/eco.mk eco-src ECO_REV=eco2"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco2_irq_unmasked.patch"
+build = "make -f eco/eco.mk eco-src ECO_REV=eco2"
+fails = "bench"

@@ -16,3 +16,17 @@ It is checked from the project root with:
     CHECK_PIN_ORDER=tests/cases/pin_order_axi_a_south.cfg openroad -no_init -exit scripts/check_floorplan.tcl
 
 The run must exit with a non-zero status and print the expected line. The other checks read the placed database as usual, so without a placed design they fail too.
+
+Faults planted in the late changes
+==================================
+
+Each patch in `faults/` changes one line of a revision's RTL patch in `eco/`. The revision's sign-off configuration lists it under `[[fault]]`, and the `faults` check of `signoff run -D rev=eco1` (or `eco2`) applies it to a copy of the project, makes the patched sources again with `make -f eco/eco.mk eco-src`, and must see the bench fail. They exist because sign-off's mutant draw put none of its 50 mutants in the changed logic.
+
+| File | Fault | Caught by (run r19) |
+|---|---|---|
+| `faults/eco1_path_a_alpha.patch` | path A's lane 1 counts telltale pixels whatever their alpha | `workload`, unexpected fault on layer 2, lane 1 |
+| `faults/eco1_path_b_hold.patch` | path B's telltale lanes both step when either has a visible pixel | `workload`, unexpected fault on layer 2, lane 0 |
+| `faults/eco2_not_sticky.patch` | `Q_OVERFLOW` holds for one cycle only | `overflow`, `STATUS` reads without bit 8 |
+| `faults/eco2_irq_unmasked.patch` | `Q_OVERFLOW` raises `fault_irq` without its enable | `queue_flag`, `fault_irq` rose with `IRQ_EN` bit 8 clear |
+
+Each patch was made by editing one line of a copy of the revision's `rtl.patch` and taking `diff -u` of the two copies. No fault was planted in path B's overflow input, because path B's queue drops no record in operation (`doc/interface.rst`, Overflow flag), so no bench can reach it.
