@@ -41,6 +41,6 @@ ci:
 	bash scripts/ci.sh
 
 # the release run: the base from a clean checkout to GDS, both ECO revisions on it, sign-off
-# with --release --record and the project's own checks on each, and the views; hours, outside CI
+# with --release and the project's own checks on each, and the views; hours, outside CI
 signoff: final
 	bash scripts/signoff_all.sh

@@ -130,7 +130,7 @@ The outputs ``axi_a_araddr[3:0]``, ``axi_b_araddr[3:0]``, ``axi_a_arlen[7:4]`` a
 Revisions
 ---------
 
-The two revisions are ECOs on the base revision's routed database, each built on its own. Their behaviour at the ports and registers is specified in :doc:`interface`.
+The two revisions are ECOs on the base revision's routed database, each built on its own. Their behaviour at the ports and registers is specified in :doc:`interface`. No layout carries both changes. eco2's script run on eco1's database missed setup at the slow corner (run r17), so a part with both changes needs a revision and a sign-off of its own.
 
 .. list-table::
    :header-rows: 1
