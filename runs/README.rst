@@ -199,4 +199,37 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 14 cells added; not signed off
      - :doc:`r17_eco2_after_eco1`
 
+   * - r18
+     - 11002b8, empty build, new machine
+     - ``make signoff``: base, eco1 and eco2 to GDS, sign-off with ``--release``, own checks, views
+     - +0.394 (base and eco1), +0.387 (eco2), sign-off
+     - 0
+     - +0.054 (all three, sign-off)
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS for all three, 20 of 20 steps
+     - databases equal to r14's and r15's
+     - :doc:`r18_release`
+
+   * - r19
+     - e3ad086
+     - ``faults`` check alone on eco1 and eco2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4 of 4 planted faults caught by the bench
+     - :doc:`r19_eco_faults`
+
+   * - r20
+     - e3ad086, empty build (release 1.0)
+     - ``make signoff``: base, eco1 and eco2 to GDS, sign-off with ``--release``, own checks, views
+     - +0.394 (base and eco1), +0.387 (eco2), sign-off
+     - 0
+     - +0.054 (all three, sign-off)
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS for all three, 20 of 20 steps, 2 of 2 faults caught in each revision
+     - databases equal to r18's
+     - :doc:`r20_release`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

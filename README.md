@@ -4,7 +4,7 @@ A dual-path display scanout lockstep checker for a 130 nm automotive instrument-
 
 ![routed layout, run r14](runs/pictures/r14_final.png)
 
-The routed layout of run r14 (flow of commit 216131f on the placement of commit 870103d): path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue. The base revision is **signed off**: the full `signoff` run on r14 with `--record` ended with SIGNOFF PASS for `scanout_lockstep-base` (29 checks passed, 5 not applicable), and the project's own checks pass on the same database: the clock report (52 of 52, skew 0.589 ns against 0.6 ns, every SRAM clock pin inside its lead window), the scan shift through all 8 chains, the four-state reset simulation of the RTL and of the routed netlist, the checker proof and the floorplan check. `signoff/pending` is empty. The two late changes are built as ECOs on r14's database (run r15) and pass every check of a full `signoff` run but the record, which fails because that run wrote no row (run r16, without `--record`); release 1.0 has not been made at this commit (below). The run records are in `runs/`, and the clock tree over the floorplan is in `runs/pictures/r14_tree.png`.
+The routed layout of run r14, which the release run rebuilt byte for byte: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue. The base revision and both ECO revisions are **signed off**. Release 1.0 is run r20, one `make signoff` from an empty build at commit e3ad086: it built the base to GDS and both ECO revisions on it, gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `scanout_lockstep-eco1` and `scanout_lockstep-eco2`, passed the project's own checks on each revision's final database (the clock report of the base, the scan shift through all 8 chains, the four-state reset simulation of the RTL and of the routed netlist, and for the base the checker proof and the floorplan check), and wrote the views of all three, 20 steps of 20. `signoff/pending` is empty. The run records are in `runs/`, and the clock tree over the floorplan is in `runs/pictures/r14_tree.png`.
 
 ## RTL freeze
 
@@ -12,7 +12,7 @@ The RTL is frozen at commit 06bd796, with one later change that alters no logic:
 
 ## Targets
 
-Figures of the base revision from run r14: sign-off figures from `signoff run` in full with `--record` on r14's database, clock figures from `scripts/clock_report.tcl` on sign-off's extraction of each corner, flow figures from the flow's own reports.
+Figures of the base revision from release run r20 (commit e3ad086): sign-off figures from `signoff run --release`, clock figures from `scripts/clock_report.tcl` on sign-off's extraction of each corner. r20's databases equal r14's byte for byte and every figure below equals r14's; the flow figures (utilisation, instance count) come from r14's flow reports.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,7 +29,7 @@ Figures of the base revision from run r14: sign-off figures from `signoff run` i
 | Starting utilisation | 46% | 45.9% of the synthesised area with macros, 55% routed | r14 |
 | Outline | 1.5:1, fixed at RTL freeze | die 2,850.08 x 1,910.00 um, core 1.497:1 | sign-off `goals` |
 | Cells | about 31,000 | 54,007 at synthesis; 78,286 instances after routing, 4,349 of them antenna diodes, fill aside | r14 |
-| Scan | 8 chains within 10% | 8 chains of 1,431 or 1,432 flops | `make scan-shift` on r14 |
+| Scan | 8 chains within 10% | 8 chains of 1,431 or 1,432 flops, 25 of 25 shift checks | `scripts/scan_shift` in r20 |
 | Static IR drop | 2% per rail | 0.133% (1.6 mV) worst rail at the assumed 150 um TopMetal2 straps | sign-off `ir` |
 | DRC | no marker | none in the kit's main rules; extra rules not run (below) | sign-off `drc` |
 | LVS, antennas, routing | clean | clean | sign-off `lvs`, `antenna`, `routing` |
@@ -38,37 +38,38 @@ Figures of the base revision from run r14: sign-off figures from `signoff run` i
 
 ## Revisions
 
-The two late changes of the requirements are ECOs on the base revision's routed database, each on its own: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/`, their ECO scripts in `flow/eco1.tcl` and `flow/eco2.tcl`, and their sign-off configurations in `signoff/eco1.toml` and `signoff/eco2.toml`. Run r15 built both on r14's database (`runs/r15_eco_on_r14.rst`), and run r16 ran `signoff run -D rev=eco1` (and `eco2`) in full on them without `--record` (`runs/r16_eco_full_signoff.rst`): on each, 30 checks passed, among them mutants, gate simulation, rtl, routing, DRC, LVS, IR and the goals, and the record check failed because `runs/signoff.csv` has no row for the revision yet. So neither is signed off at this commit; `make signoff` runs each with `--release --record`.
+The two late changes of the requirements are ECOs on the base revision's routed database, each on its own: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/`, their ECO scripts in `flow/eco1.tcl` and `flow/eco2.tcl`, and their sign-off configurations in `signoff/eco1.toml` and `signoff/eco2.toml`. Run r15 built both on r14's database (`runs/r15_eco_on_r14.rst`). Their rows in `runs/signoff.csv` were written by `signoff run -D rev=ecoN --record` on r15's databases, since sign-off records in no release run. The release run r20 built both again on its own base, with the same databases byte for byte, and signed each off with `--release`. Each configuration also plants two faults in the change, which the revision's bench must catch (run r19, `tests/cases/README.md`), because sign-off's mutant draw puts none of its 50 mutants in the changed logic.
 
 The two scripts apply one after the other only in part (run r17, `runs/r17_eco2_after_eco1.rst`): eco2's script runs on eco1's database to a routed GDS with the same 14 cells and a passing scan shift, but the result misses setup by 0.048 ns at the slow corner on eco2's own unsized overflow-flag logic and keeps two antenna violations, so the combination is not signed off and no combined revision exists.
 
+The figures are r20's, except those of the ECO scripts, which come from r15's builds of the same databases.
+
 | Figure | eco1 | eco2 |
 |---|---|---|
-| Cells added, removed, moved (ECO script) | 117, 12, 0 | 14, 0, 0 |
-| Nets routed again (ECO script) | 315 | 41 |
+| Cells added, removed, moved (ECO script, r15) | 117, 12, 0 | 14, 0, 0 |
+| Nets routed again (ECO script, r15) | 315 | 41 |
 | Sign-off frozen figures: added, removed, moved, resized | 119, 14, 0, 0 | 14, 0, 0, 0 |
 | Frozen check (outline, pins, pin order, clock tree, placement) | pass | pass |
 | Equivalence to the patched RTL's synthesis | pass | pass |
-| Sign-off checks passed in full (r16), the record aside | 30 | 30 |
+| Sign-off verdict (r20, `--release`) | SIGNOFF PASS | SIGNOFF PASS |
+| Planted faults caught by the bench | 2 of 2 | 2 of 2 |
 | Mutants (all, control), coverage (lines, branches) | 30 of 30, 20 of 20; 99.7%, 99.0% | 30 of 30, 20 of 20; 99.7%, 99.0% |
 | DRC, LVS, routing, IR | clean, clean, clean, 0.133% | clean, clean, clean, 0.133% |
 | Setup, hold (sign-off) | +0.394 ns, +0.054 ns | +0.387 ns, +0.054 ns |
 | Goal `eco_cells_changed` (at most 300) | 119 | 14 |
-| Scan shift, 8 chains | 25 of 25 | 25 of 25 |
-| Four-state reset on the routed netlist | 28 of 28 | 28 of 28 |
+| Scan shift, 8 chains (r20) | 25 of 25 | 25 of 25 |
+| Four-state reset on the routed netlist (r20) | 28 of 28 | 28 of 28 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`) with the sections of the two late changes, the plan with its sizes and the derived SRAM clock lead (`doc/plan.rst`), the review table with the review of both late changes (`doc/design_review.rst`), the reference model with its proofs and a revision option, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), the read managers' unit benches, coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts, the views of all three revisions (`make views`), and the integration notes (`doc/integration.rst`: port registers' mean clock arrival at each corner, supply pins and the assumed strap pitch, the block's share of the IR-drop limit, no metal fill, each revision's changes).
+Closed: the specification (`doc/interface.rst`) with the sections of the two late changes, the plan with its sizes and the derived SRAM clock lead (`doc/plan.rst`), the review table with the review of both late changes (`doc/design_review.rst`), the reference model with its proofs and a revision option, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target), the read managers' unit benches, coverage and mutation testing in CI, constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts and planted faults, both ECO revisions signed off, the views of all three revisions (`make views`), release 1.0 (run r20), and the integration notes (`doc/integration.rst`: port registers' mean clock arrival at each corner, supply pins and the assumed strap pitch, the block's share of the IR-drop limit, no metal fill, each revision's changes).
 
-The base revision closes with run r14 (flow of commit 216131f): SIGNOFF PASS and every own check passing on one database. Against r10 it mends the short and the SRAM output found by sign-off (run r13, repair stage) and brings all 22 SRAM clock pins into their lead window (run r14, SRAM taps). The verdict is recorded in `runs/signoff.csv`.
+The base revision closed with run r14 (flow of commit 216131f), built stage by stage from r10's placement: SIGNOFF PASS with `--record` and every own check passing on one database. Against r10 it mends the short and the SRAM output found by sign-off (run r13, repair stage) and brings all 22 SRAM clock pins into their lead window (run r14, SRAM taps). Runs r18 (commit 11002b8) and r20 (commit e3ad086) each rebuilt it with one `make signoff` from an empty build, on another machine than r14's, with the same databases byte for byte, and signed off all three revisions with `--release` (`runs/r18_release.rst`, `runs/r20_release.rst`). The release run cannot also record (`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`), so the rows of `runs/signoff.csv` come from r14 for the base and from `--record` runs on r15's databases for the revisions, and each release run compared its figures with them within 2%.
 
 Open:
-- r14 was built stage by stage in a work folder of its own from r10's placement, not by one `make signoff` from a clean checkout. Synthesis, floorplan and placement are those of r10, whose inputs have not changed since.
-- The ECO revisions pass every check in a full run but the record (r16), and no run with `--record` or `--release` has been made on them, so neither is signed off. The views were built with `make views-base` on r14 and `make views-eco1` and `views-eco2` on r15's revisions.
-- Release 1.0: `make signoff` now builds, from a clean checkout, the base and both revisions, runs `signoff run --release --record` and the project's own checks on each, and builds the views (`scripts/signoff_all.sh`); it has not ended at this commit, so no revision is released.
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
 - The cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`).
+- No layout carries both late changes. eco2's script on eco1's database misses setup by 0.048 ns at the slow corner (r17), so a part with both needs a revision of its own.
 
 ## Known problems
 
@@ -82,7 +83,7 @@ These were found by bench probes, unit benches, flow runs and reasoning, and are
 - The watchdog for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench.
 - Clock skew at the slow corner is 0.589 ns against the 0.6 ns limit, with 11 ps to spare, and the worst net capacitance 297 fF against 300 fF.
 - eco2's script adds single-drive gates and does not size them: its overflow-flag path has slews up to 1.85 ns and +0.618 ns of setup at the slow corner on the base (r15), and misses by 0.048 ns when the cells sit on other free sites after eco1 (r17).
-- Sign-off's mutant draw puts none of its 50 mutants in either revision's changed logic (r16), so the mutants figure says nothing about the changes; they are tested by the revisions' bench runs and coverage only.
+- Sign-off's mutant draw puts none of its 50 mutants in either revision's changed logic (r16), so the mutants figure says nothing about the changes. Four planted faults stand in (r19): a sample of the change, not a measure of it. No fault can be planted in path B's input to `Q_OVERFLOW`, because no pin sequence makes path B's queue drop a record.
 - In the routed netlist `scan_out` stays unknown in the four-state reset simulation, because four of the eight chains end in a flop whose reset is tied off. It is reported there and not judged.
 
 ## Building and testing
@@ -97,7 +98,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final` | the flow into `build/flow`, each stage rerun when the content of its inputs changes. `route` trims the tree on the global-route parasitics before the detailed router, and `repair` mends hold, slew, capacitance and clock pin slew on the routed database with its own extraction at every corner |
-| `make signoff` | the release run: the base's flow to GDS, then beside its `signoff run --release --record` and own checks the builds of eco1 and eco2, then each revision's sign-off, scan shift and reset simulations, and the views of all three; a summary in `build/signoff_all/summary.txt` (about five and a half hours, outside CI) |
+| `make signoff` | the release run: the base's flow to GDS, then beside its `signoff run --release` and own checks the builds of eco1 and eco2, then each revision's sign-off, scan shift and reset simulations, and the views of all three; a summary of 20 steps in `build/signoff_all/summary.txt` (2 h 43 min in r18, outside CI) |
 | `make unit` | the read managers' unit benches at the late-word limits, in CI with `make unit-bad` |
 | `make scan-shift`, `reset-x`, `reset-x-netlist`, `formal` | scan shift through every chain, the four-state reset simulation of the RTL and of a routed netlist (`NETLIST=`), the checker proof |
 | `make early` | `signoff run --early` on the placed database |
@@ -108,7 +109,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make eco1`, `make eco2` | each late change as an ECO on a copy of the base's final database, finished as the flow variant of its name, judged by `signoff run signoff/scanout_lockstep.toml -D rev=eco1` (or `eco2`). The revision's synthesis keeps the base's netlist of every module whose file the patch leaves alone (`eco/keep_modules.py`) |
 | `make -f eco/eco.mk eco-src`, `eco-sim` (`ECO_REV=eco1` or `eco2`) | the late changes' patches applied to a copy of the sources under `build/eco`, and the bench on it |
 
-Thread counts are pinned, because the placer's and the routers' results change with them: 8 threads up to placement, 7 from the clock tree to the finish and 4 for each ECO (`FLOW_THREADS_PLACE`, `FLOW_THREADS`, `ECO_THREADS`), the counts of the runs that closed each part (r10, r14, r15). At these counts a clean checkout's placement and tree databases came out identical to r10's and r14's.
+Thread counts are pinned, because the placer's and the routers' results change with them: 8 threads up to placement, 7 from the clock tree to the finish and 4 for each ECO (`FLOW_THREADS_PLACE`, `FLOW_THREADS`, `ECO_THREADS`), the counts of the runs that closed each part (r10, r14, r15). At these counts the release runs r18 and r20, from clean checkouts on another machine, gave every database of r14 and r15 again byte for byte, from placement to the finished ECO revisions.
 
 `build/` holds every generated file and is not committed.
 
