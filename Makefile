@@ -5,6 +5,7 @@ include flow/eco.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
 include tb/unit/unit.mk
+include scripts/top_grid/top_grid.mk
 
 SIGNOFF_CONFIG = signoff/scanout_lockstep.toml
 PLACED = $(FLOW_RESULTS)/3_place.odb

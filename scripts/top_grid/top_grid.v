@@ -1,0 +1,3 @@
+module top_grid;
+  scanout_lockstep block ();
+endmodule
