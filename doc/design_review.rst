@@ -129,7 +129,7 @@ Every case below held for the plan as it stood, and the plan was changed before 
 Revisions eco1 and eco2
 -----------------------
 
-The two late revisions of the interface specification were reviewed against the requirements and the specification alone, in the same way. Every case below holds for the revision sections as written. Each revision's bench has one run of its own (``telltale`` in eco1, ``queue_flag`` in eco2), since the sign-off bench takes at most twelve runs and the base uses eleven. The last column says what of each case those runs cover and what is left.
+The two late revisions of the interface specification were reviewed against the requirements and the specification alone, in the same way. Every case below holds for the revision sections as written. The sign-off bench takes at most twelve runs and the base uses eleven, so eco1's bench and eco2's each add one run (``telltale`` in eco1, ``queue_flag`` in eco2). eco12's bench carries both in its twelfth run, ``queue_flag`` and then, after a reset of both domains, ``telltale``. The last column says what of each case those runs cover and what is left.
 
 .. list-table::
    :header-rows: 1
@@ -168,5 +168,73 @@ The two late revisions of the interface specification were reviewed against the 
    * - DR-25
      - A part that carries both changes, which the requirements allow because eco1 ships pending approval and eco2 is for the next stepping. Revision eco2 says that signatures and line records are as in the base design, which contradicts revision eco1's record word 2 on that part (0 on a line without a visible telltale pixel).
      - low
-     - The opening of revision eco2 refers signatures and line records to revision eco1 on a part that carries both changes.
-     - not covered: no part with both changes is built
+     - Revision eco12 specifies the part with both changes: record word 2 as in eco1, the flag, its enable and ``fault_irq`` as in eco2, and a dropped record whose word 2 is 0 setting the flag like any other. The openings of revisions eco1 and eco2 refer to it.
+     - eco12's bench on RTL with both patches, whose outcome is recorded in run r23. Of its runs in ``eco/eco12/design.json``, ``overflow`` drops path A's records with the telltale layer disabled (word 2 = 0) and reads ``Q_OVERFLOW`` set. The combined run ``queue_flag`` + ``telltale`` (``+test=queue_flag +next=telltale``) sets the flag on path A's first dropped record with ``fault_irq`` two cycles after the fall of ``pix_de``, and then, after a reset of both domains, rewrites alpha-0 entries a frame apart without a fault.
+
+Revision eco12
+--------------
+
+Revision eco12, the part that carries both late changes, was reviewed against the requirements and the changed sections of the interface specification alone (revisions eco1, eco2 and eco12, with the base sections they refer to). No RTL, patch, bench or run record was read, and nothing was run apart from two CRC figures recomputed with ``zlib.crc32``. The severity column also gives the kind of fault: an error contradicts the requirements or another section, an ambiguity allows two readings, and an omission leaves an outcome unstated. Every case is open until the specification is changed or the case is rejected. Each change to the specification was checked against the RTL patches of both changes, and a case whose outcome the patches do not show stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - Revision eco12 with both paths checking. Telltale entry 7 has alpha 0 in both paths' copies and is selected on every active line. Software writes 0x00123456 to entry 7 of ``PAL_A_TT`` during active video and the same value to ``PAL_B_TT`` a frame later. The base row of Requests that meet gives a mismatch on every line rendered with different entries, and allows both copies to change without one only in vertical blanking. The eco1 row gives no mismatch. Requests that meet in eco12, and the eco12 table's "every row of the three tables", adopt both rows, so the same writes have two opposite outcomes.
+     - medium, error
+     - Fixed in the specification. Checking in eco1 says that its row replaces the base palette row for ``PAL_A_TT`` and ``PAL_B_TT`` and that the base row still holds for the graphics palettes. Requests that meet in eco12 and the eco12 table say the same, and add that a write to an entry of alpha 0 in both copies gives no mismatch at any time, while the vertical-blanking window binds only a write that changes an entry visible in either copy or an alpha from or to 0. eco1's patch takes a telltale pixel into the CRC only where its alpha is nonzero, and a telltale alpha of 0 leaves the output pixel as it is.
+     - partly, by ``telltale`` in the combined run: alpha-0 entries are rewritten in path A's copy a frame before path B's, so a whole frame is rendered with different entries and no fault is expected. Both writes fall in vertical blanking, so a write during active video is not covered.
+   * - DR-27
+     - Revision eco12 with ``LAYER_EN`` = 0x3, so record word 2 is 0 on every line. ``rst_core_n`` is pulsed, and software writes 3 to ``CTRL`` without rewriting the pending set. The reset returns ``LAYER_EN`` to 0x7 and ``TT_ADDR`` and ``TT_STRIDE`` to 0 and 3072, so the first frame takes telltale index bytes from address 0 and word 2 takes every pixel whose entry has a nonzero alpha. Resets in eco12 says that the pixels which word 2 takes are the same after a reset as before it.
+     - low, error
+     - Fixed in the specification. Resets in eco12 says that a reset changes no palette entry, so the entries with a nonzero alpha are the same after it, and that the pixels which word 2 takes also depend on the settings. ``rst_core_n`` returns the pending set to its reset values, with the telltale layer enabled at ``TT_ADDR`` = 0 and ``TT_STRIDE`` = 3072, and ``rst_reg_n`` changes no setting.
+     - not covered. Word 2 is not visible at the ports, so only the absence of a fault after such a reset can be checked.
+   * - DR-28
+     - Revision eco12 says that each change behaves as its own section specifies and that the rules of both sections hold together. The opening of revision eco1 keeps the registers of the base design, in which bit 8 of ``STATUS`` and ``IRQ_EN`` is reserved and reads 0. The opening of revision eco2 keeps the base design's signatures and line records, in which word 2 of a line with the telltale layer disabled and ``H_ACTIVE`` = 16 is 0x190A55AD in both halves. Read together, the two sections make bit 8 both reserved and the flag, and make that line's word 2 both 0x190A55AD and 0.
+     - low, ambiguity
+     - Fixed in the specification. In the second paragraph of revision eco12, eco2's register tables replace eco1's statement that the registers are as in the base design, and eco1's record word 2 replaces eco2's statement on signatures and line records. Every other rule of both sections holds as written. The argument from internal units and signals is removed from the specification. The patches bear out the precedence, because eco1's patch changes only the two signature units, and eco2's only the register file and the top level's wiring of the drop signals to it.
+     - a change of text, nothing to run
+   * - DR-29
+     - The opening of revision eco12 lists the ports, pixel outputs, fetch, settings, record layout and check latency as unchanged. It leaves out the raster, the register-port handshake, starting path B and test mode, so a testbench cannot tell from it whether, for example, a ``rst_reg_n`` pulse in test mode still abandons an access that the core has not taken.
+     - low, ambiguity
+     - Fixed in the specification. The opening of revision eco12 says that everything neither change names is as in the base design, in place of the partial list.
+     - a change of text, nothing to run
+   * - DR-30
+     - The requirements make each ECO a script on the routed base and name the base and each ECO revision for hand-off. Revision eco12 is described as revision eco1 with eco2's change made on it, as a stepping from eco1's masks would take it. The text does not say in which case a part carries both changes, or whether eco12 is handed off, and the build lineage states nothing that is visible at the ports.
+     - low, ambiguity
+     - Fixed in the specification. The opening of revision eco12 says that it specifies a part with both changes, which exists when the stepping meant for eco2's change keeps eco1's change, and gives no build lineage. How eco12 is built and signed off is described in the integration notes (section Revisions).
+     - a change of text, nothing to run
+   * - DR-31
+     - Software writes 0x100 to ``IRQ_EN`` on eco12 and reads it back. Registers in eco12 gives ``STATUS`` bit 8 as W1C and ``IRQ_EN`` bit 8 with no access type. The base map and revision eco2 describe the ``IRQ_EN`` bits as "as ``STATUS``", whose bits are W1C, and only a sentence of Registers in eco2 implies that ``IRQ_EN`` is read and write. Read as W1C, the write clears a bit that nothing sets and the read returns 0.
+     - low, ambiguity
+     - Fixed in the specification. Registers in eco12 gives ``IRQ_EN`` bit 8 as RW, reading back as written, and the eco12 table names the access type of both bits. eco2's patch loads the enable from bit 8 of every ``IRQ_EN`` write and returns it in bit 8 of the read.
+     - ``queue_flag`` in the combined run writes 0x100 to ``IRQ_EN`` and reads it back.
+   * - DR-32
+     - Revision eco12 with path B disabled, ``Q_OVERFLOW`` set and ``IRQ_EN`` = 0. Software writes 0x100 to ``IRQ_EN`` and later 0x100 to ``STATUS``. Revision eco2 times the rise of ``fault_irq`` only for a dropped record. No section says when ``fault_irq`` rises after the enable write or falls after the clear, relative to ``reg_ack`` of the write, so a testbench cannot place its check.
+     - low, omission
+     - Fixed in the specification. Interrupts in eco12 says that a ``STATUS`` or ``IRQ_EN`` write changes the flags or enables in the cycle after the core performs it and ``fault_irq`` one cycle later, which is the timing of eco2's patch (flag and enable registers, then a registered ``fault_irq``). Since Requests that meet in eco2 places the core's access before the rise of ``reg_ack``, the section gives the bound as the second rising edge of ``clk_core`` after that rise. The tighter bound at the rise of ``reg_ack`` itself depends on the acknowledge path of the register port, which the patches do not show, so it is not stated.
+     - partly, by ``queue_flag`` in the combined run, which checks ``fault_irq`` a few cycles after ``IRQ_EN`` writes and measures its fall after a clear from the request. Neither is checked against the bound.
+   * - DR-33
+     - Path A's queue holds 64 records while path B is checking, after path B has written none for ``65 - TRAIL`` lines, and path B writes its next record at the end of the line in which path A's next record arrives. The base row for a record write and the checker's read says that the read wins and the record is written after it. The text does not say whether that record arrived at a full queue (dropped, ``Q_OVERFLOW`` set in the cycle after the fall of ``pix_de``) or is written once the read has freed a slot (stored, flag unchanged), nor when the flag is set if the record waits.
+     - low, omission
+     - Open. The text still states only that a record arriving at a full queue of 64 records is dropped, and that the checker's read wins over a record write. Whether a read in the same cycle frees the slot is decided in the queue logic of the signature units, which neither patch changes, so the text states neither the rule nor the cycle of the flag until a proof on the queue settles them.
+     - not covered. A path B that resumes exactly at path A's first drop may not be reachable from the ports, so a proof on the queue would be needed.
+   * - DR-34
+     - Firmware that runs on base, eco1, eco2 and eco12 parts needs to know whether a telltale mismatch has eco1's meaning and whether the flag exists. ``IRQ_EN`` bit 8 reads back as written on eco2 and eco12 and reads 0 on the base and eco1, but the specification does not offer this as a test, and nothing at the register port tells eco1 from the base or eco12 from eco2.
+     - low, omission
+     - Fixed in the specification. Registers in eco12 says that no register holds the revision, that writing 0x100 to ``IRQ_EN`` and reading it back tells eco2 and eco12 (bit 8 = 1) from the base design and eco1 (bit 8 = 0), and that the base design and eco1, like eco2 and eco12, read alike in every register. eco1's patch touches no register, eco2's adds the two bits, and the base design's ``IRQ_EN`` read returns 0 in bit 8.
+     - the read-back on eco12 by ``queue_flag`` in the combined run. The read of 0 on the base design and eco1 is not covered.
+
+These checks of revision eco12 found no fault:
+
+* Record word 2 against Telltale signature. The CRC-32 of no bytes is 0, so each half of a line without a visible telltale pixel is 0, and so is the word with the telltale layer disabled.
+* A dropped record whose word 2 is 0 against Checking and Overflow flag. It sets ``Q_OVERFLOW`` like any other record, and the line it belonged to gives a pairing fault and never a telltale mismatch.
+* The reset values of ``STATUS`` and ``IRQ_EN`` and the ``fault_irq`` rule against Registers in eco2. For path A's dropped record the flag is set in the cycle after the fall of ``pix_de`` and ``fault_irq`` rises one cycle later.
+* The eco2 rows for a clear in the drop cycle, drops of both paths, the flush when path B starts and the fault log clear. eco1 changes none of them.
+* A telltale palette write that the core had taken when ``rst_reg_n`` is asserted. It lands, as the base rule says, and its outcome is that of the eco1 row.

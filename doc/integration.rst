@@ -96,12 +96,14 @@ The pin order is the committed ``flow/pin_order.cfg``: AXI port A on the west ha
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes. The chip's TopMetal2 grid lands on them, and the block draws nothing on TopMetal2. Static IR drop inside the block is analysed with feed points where the chip's TopMetal2 straps are assumed to cross those stripes. The straps are assumed horizontal, at a pitch of 150 um for each net, with VDD straps at y = 75 um + 150 um k and VSS straps at y = 150 um + 150 um k from the block's origin. A chip grid with a wider pitch must be analysed again. The chip's own drop down to TopMetal2 adds to the block's, so the 2% limit per rail is shared between the two levels. The block takes 0.5% of it (6 mV of the 1.2 V supply) and leaves 1.5% (18 mV) to the chip's grid down to the TopMetal2 straps. Sign-off's static analysis of the block at the feed points above is well inside that share (see the README for the figure of each run).
+The block's supply pins are its TopMetal1 stripes, 2.2 um wide over the full height of the block, at a pitch of 75.6 um for each net: 37 VDD stripes centred at x = 61.48 um + 75.6 um k and 38 VSS stripes at x = 23.68 um + 75.6 um k. The chip's TopMetal2 grid lands on them, and the block draws nothing on TopMetal2. Static IR drop inside the block is analysed with feed points where the chip's TopMetal2 straps are assumed to cross those stripes. The straps are assumed horizontal, at a pitch of 150 um for each net, with VDD straps at y = 75 um + 150 um k and VSS straps at y = 150 um + 150 um k from the block's origin. A chip grid with a wider pitch must be analysed again. The chip's own drop down to TopMetal2 adds to the block's, so the 2% limit per rail is shared between the two levels. The block takes 0.5% of it (6 mV of the 1.2 V supply) and leaves 1.5% (18 mV) to the chip's grid down to the TopMetal2 straps. Sign-off's static analysis of the block at the feed points above is well inside that share (see the README for the figure of each run).
+
+The abstract carries the stripes as the ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) pins on TopMetal1, with the rectangles of the block's special wiring. TopMetal1 is obstructed everywhere else, with a gap of the layer's minimum spacing (1.64 um) on either side of each stripe, so that a via landing on a stripe keeps its spacing to the obstruction. Metal1 to Metal5 are obstructed over the whole block. ``make top-grid`` places the abstract in a small top, builds the straps above with pdngen, and fails unless every crossing of a strap and a stripe of the same net gets a via on the stripe that keeps that spacing to the obstruction. The base revision's abstract has all 481 VDD and 456 VSS crossings connected (run r21).
 
 Hand-off views
 --------------
 
-``make views`` builds the views of each revision from its finished database into ``build/views/base``, ``build/views/eco1`` and ``build/views/eco2`` (``make views-base`` and so on for one revision). The revisions share the outline, the pins and the pin order.
+``make views`` builds the views of each revision from its finished database into ``build/views/base``, ``build/views/eco1``, ``build/views/eco2`` and ``build/views/eco12`` (``make views-base`` and so on for one revision). The revisions share the outline, the pins and the pin order.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +113,7 @@ Hand-off views
    * - ``scanout_lockstep.gds``
      - the layout, with the SRAM macros' own layouts merged
    * - ``scanout_lockstep.lef``
-     - the abstract with its pins and blockages
+     - the abstract: the signal pins, the supply stripes as TopMetal1 pins, and the obstructions described under Power
    * - ``scanout_lockstep_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models, each written in a session with its corner alone
    * - ``scanout_lockstep.v``
@@ -123,6 +125,8 @@ Hand-off views
    * - ``scanout_lockstep_pins.csv``
      - every pin with its direction, layer, edge and position
 
+``make top-grid`` checks an abstract against the chip's straps (``TOP_GRID_LEF`` selects the file, ``build/views/base/scanout_lockstep.lef`` by default). The views of release 1.0 (run r20) were built before run r21 and obstruct the whole of TopMetal1, the stripes included, so they fail that check until ``make views`` builds them again.
+
 The timing models are written from the functional constraints without their driving cell on the inputs, because a model would otherwise count that cell's delay into every arc. The chip's own constraints drive the clock and data pins from their real sources. No chip-level timing has been run on the views.
 
 The outputs ``axi_a_araddr[3:0]``, ``axi_b_araddr[3:0]``, ``axi_a_arlen[7:4]`` and ``axi_b_arlen[7:3]`` are constant, because bursts start on 16-byte boundaries and are never longer than the read managers ask, so the models give them no clock-to-output arc. Path A's read manager counts its beats and reads ``axi_a_rlast`` only in a simulation assertion, so that input is left unconnected in the netlist and has no timing arc.
@@ -130,7 +134,7 @@ The outputs ``axi_a_araddr[3:0]``, ``axi_b_araddr[3:0]``, ``axi_a_arlen[7:4]`` a
 Revisions
 ---------
 
-The two revisions are ECOs on the base revision's routed database, each built on its own. Their behaviour at the ports and registers is specified in :doc:`interface`. No layout carries both changes. eco2's script run on eco1's database missed setup at the slow corner (run r17), so a part with both changes needs a revision and a sign-off of its own.
+The late changes are made as ECOs on routed databases. Revisions eco1 and eco2 each take one change on the base revision's database. A part with both changes is revision eco12, which eco2's script builds on eco1's finished database. That script missed setup at the slow corner when it was run on eco1's database in run r17, so eco12 has a sign-off of its own, configured in ``signoff/eco12.toml``. The behaviour of every revision at the ports and registers is specified in :doc:`interface`.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +149,14 @@ The two revisions are ECOs on the base revision's routed database, each built on
      - none
    * - ``eco2``
      - none
-     - ``STATUS`` bit 8 (``Q_OVERFLOW``, W1C) and ``IRQ_EN`` bit 8
+     - ``STATUS`` bit 8 (``Q_OVERFLOW``, W1C) and ``IRQ_EN`` bit 8 (RW)
      - ``fault_irq`` also rises while ``Q_OVERFLOW`` and its enable are both set
+   * - ``eco12``
+     - none
+     - ``STATUS`` bit 8 (``Q_OVERFLOW``, W1C) and ``IRQ_EN`` bit 8 (RW), as in eco2. Record word 2 as in eco1.
+     - as in eco2
+
+``flow/eco12.tcl`` runs ``flow/eco2.tcl`` under the name eco12, as a stepping from eco1's masks would take the second change, and eco12's RTL is the base's with eco1's patch and then eco2's. Its bench has the base's eleven runs and one run that holds eco2's ``queue_flag`` test and then, after a reset of both domains, eco1's ``telltale`` test. ``make views-eco12`` builds its views, the same files as for the other revisions, into ``build/views/eco12``.
 
 Metal fill
 ----------

@@ -346,7 +346,7 @@ In shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz, th
 Revision eco1: telltale signatures on visible pixels
 ----------------------------------------------------
 
-Revision eco1 is the base design with one change, made after netlist freeze. The telltale signature of each phase takes only the pixels on which the telltale layer is visible, so the colour of a telltale palette entry with alpha 0 never reaches a line record. Ports, registers, pixel outputs, the layout of the line records and check latency are as in the base design. Only the value of record word 2 changes.
+Revision eco1 is the base design with one change, made after netlist freeze. The telltale signature of each phase takes only the pixels on which the telltale layer is visible, so the colour of a telltale palette entry with alpha 0 never reaches a line record. Ports, registers, pixel outputs, the layout of the line records and check latency are as in the base design. Only the value of record word 2 changes. The part that carries this change together with eco2's is revision eco12 (see `Revision eco12: both changes`_).
 
 Telltale signature
 ~~~~~~~~~~~~~~~~~~
@@ -379,7 +379,9 @@ The output signature needs no change, because a telltale alpha of 0 passes the g
 Checking in eco1
 ~~~~~~~~~~~~~~~~
 
-The checker compares the four record words as in the base design, with the same order and fault fields. A telltale mismatch (``fault_layer`` = 2) means that the two paths differ in the number of visible telltale pixels of the phase, or in the bytes of the visible pixels taken in pixel order. The signature holds no pixel position, so visible pixels that the two paths place at different columns with the same bytes in the same order give equal telltale words, and the difference is logged on the output word (``fault_layer`` = 3) where it changes an output pixel. Bits 23:0 of a telltale palette entry whose alpha is 0 in both paths' copies can be rewritten at any time, in either path first, without a mismatch. For the same reason, the telltale word detects damage to the telltale layer only where it changes the bytes of the visible pixels in pixel order. Damage that only moves visible pixels within the phase is detected by the output word alone. A corrupted index that selects another entry with alpha 0, or corrupted bits 23:0 of such an entry, changes no record word and gives no fault, and it does not change the pixel output either. This changes the outcome of one pair of requests.
+The checker compares the four record words as in the base design, with the same order and fault fields. A telltale mismatch (``fault_layer`` = 2) means that the two paths differ in the number of visible telltale pixels of the phase, or in the bytes of the visible pixels taken in pixel order. The signature holds no pixel position, so visible pixels that the two paths place at different columns with the same bytes in the same order give equal telltale words, and the difference is logged on the output word (``fault_layer`` = 3) where it changes an output pixel. Bits 23:0 of a telltale palette entry whose alpha is 0 in both paths' copies can be rewritten at any time, in either path first, without a mismatch. For the same reason, the telltale word detects damage to the telltale layer only where it changes the bytes of the visible pixels in pixel order. Damage that only moves visible pixels within the phase is detected by the output word alone. A corrupted index that selects another entry with alpha 0, or corrupted bits 23:0 of such an entry, changes no record word and gives no fault, and it does not change the pixel output either.
+
+This changes the outcome of one pair of requests. For the telltale palettes (``PAL_A_TT`` and ``PAL_B_TT``) the row below replaces the palette row of `Requests that meet`_, which still holds for the graphics palettes.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +390,12 @@ The checker compares the four record words as in the base design, with the same 
    * - Requests
      - Outcome
    * - Telltale palette write and the lanes' read of that palette
-     - The write lands as in the base design. A write that leaves the entry's alpha at 0 gives no mismatch while the other path's copy also has alpha 0. A write that changes a visible entry, or changes its alpha from or to 0, gives a mismatch on every line that the two paths render with different entries, as in the base design.
+     - The write lands as in the base design. A write to an entry whose alpha is 0 in both paths' copies, before and after the write, gives no mismatch at any time. A write that changes an entry that is visible in either copy, or changes an alpha from or to 0, gives a mismatch on every line that the two paths render with different entries, as in the base design. Only such a write is bound to the vertical-blanking window of the base row.
 
 Revision eco2: signature-queue overflow flag
 --------------------------------------------
 
-Revision eco2 is the base design with one change, made after netlist freeze. A sticky flag in bit 8 of ``STATUS`` records that a signature queue dropped a line record, and bit 8 of ``IRQ_EN`` enables it onto ``fault_irq``. Signatures, line records, the checker and the ports are as in the base design, or as in revision eco1 on a part that carries both changes.
+Revision eco2 is the base design with one change, made after netlist freeze. A sticky flag in bit 8 of ``STATUS`` records that a signature queue dropped a line record, and bit 8 of ``IRQ_EN`` enables it onto ``fault_irq``. Signatures, line records, the checker and the ports are as in the base design. The part that carries this change together with eco1's is revision eco12 (see `Revision eco12: both changes`_).
 
 Registers in eco2
 ~~~~~~~~~~~~~~~~~
@@ -467,3 +469,94 @@ Resets in eco2
      - Kept. It is still set by a record dropped during the reset, and a ``STATUS`` write that the core had taken before the reset still clears it.
      - Kept, or as written by an ``IRQ_EN`` write that the core had taken before the reset.
      - Both bits read as the last write that the core performed left them, with ``STATUS`` bit 8 = 1 if a record was dropped after that write. Whether the core had taken the write in progress at the reset is not visible at the pins, so both outcomes are correct for it.
+
+Revision eco12: both changes
+----------------------------
+
+Revision eco12 specifies a part that carries both late changes. Revision eco1 ships pending approval and eco2's change is meant for the next stepping, so such a part exists when that stepping keeps eco1's change. The telltale signatures are those of revision eco1, and the overflow flag, its interrupt enable and ``fault_irq`` are those of revision eco2. Everything that neither change names is as in the base design.
+
+The opening of each revision section keeps the base design for what the other change alters, and on eco12 the other change takes precedence there. The register tables of revision eco2 replace the statement of revision eco1 that the registers are as in the base design, so bit 8 of ``STATUS`` and ``IRQ_EN`` is the flag and its enable and is not reserved. Record word 2 of revision eco1 replaces the statement of revision eco2 that signatures and line records are as in the base design, so word 2 of a line without a visible telltale pixel is 0. Every other rule of both sections holds on eco12 as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Function
+     - In eco12
+     - Specified in
+   * - Record words 0, 1 and 3, and the record layout
+     - As in the base design.
+     - `Signatures and line records`_
+   * - Record word 2
+     - Takes only the pixels whose telltale alpha is nonzero. Each half is 0 when its phase has no such pixel, so the word is 0 on a line without a visible telltale pixel.
+     - `Telltale signature`_
+   * - Checker and fault log
+     - As in the base design. A telltale mismatch (``fault_layer`` = 2) has the meaning it has in eco1.
+     - `Checking`_, `Checking in eco1`_
+   * - ``STATUS`` and ``IRQ_EN``
+     - Bit 8 added to each, W1C in ``STATUS`` and RW in ``IRQ_EN``.
+     - `Registers in eco12`_, `Overflow flag`_
+   * - ``fault_irq``
+     - Also high while ``Q_OVERFLOW`` and its enable are both set.
+     - `Registers in eco2`_, `Interrupts in eco12`_
+   * - Requests that meet
+     - The rows of the base design and of eco2, with eco1's telltale palette row in place of the base palette row for the telltale palettes.
+     - `Requests that meet in eco12`_
+   * - Resets
+     - As in the base design and in eco2.
+     - `Resets in eco12`_
+
+Registers in eco12
+~~~~~~~~~~~~~~~~~~
+
+The register map is the base design's with two added bits. Every other register, bit and reset value is as in the base design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 10 50
+
+   * - Address
+     - Register
+     - Bit
+     - Reset
+     - Function
+   * - 0x002
+     - ``STATUS``
+     - 8 ``Q_OVERFLOW`` W1C
+     - 0
+     - Set by every line record that either path's queue drops. The register still resets to 0x000C0000.
+   * - 0x003
+     - ``IRQ_EN``
+     - 8 ``Q_OVERFLOW`` RW
+     - 0
+     - Enables ``Q_OVERFLOW`` onto ``fault_irq`` and reads back as written. The register still resets to 0.
+
+Bit 8 of both registers is reserved in the base design and in eco1, where it reads 0 and ignores writes. Software written for those revisions that writes ``IRQ_EN`` with bit 8 set enables the overflow interrupt on eco12, and a ``STATUS`` write with bit 8 set clears the flag.
+
+No register holds the revision. Software tells eco2 and eco12 from the base design and eco1 by writing 0x100 to ``IRQ_EN`` and reading it back. Bit 8 then reads 1 on eco2 and eco12 and 0 on the base design and eco1. The write sets every enable from its data, and on eco2 and eco12 it enables the overflow interrupt, so it is made while ``Q_OVERFLOW`` is clear and the wanted enables are written after it. The base design and eco1 read alike in every register, and so do eco2 and eco12. They differ only in record word 2, which the ports do not show, so firmware that depends on the meaning of a telltale mismatch must be given the revision in some other way.
+
+Dropped records and record word 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record whose word 2 is 0 (a line without a visible telltale pixel, or any line while the telltale layer is disabled) takes a queue slot like any other record, is dropped at a full queue like any other, and sets ``Q_OVERFLOW`` when it is dropped. With path B disabled, path A's queue fills after 64 lines and sets the flag whatever the telltale layer shows, as described in `Overflow flag`_.
+
+The four words of a dropped record are lost together and are never compared. When path B checks a line whose path A record was dropped, path A holds no record for that line, which is a pairing fault (see `Checking`_) and never a telltale mismatch, whatever word 2 path B holds for it. Word 2 of a stored record is compared as in eco1, so two words of 0 match.
+
+Interrupts in eco12
+~~~~~~~~~~~~~~~~~~~
+
+``fault_irq`` follows the rule of `Registers in eco2`_. eco1's change reaches it only through ``fault_valid``. A rewrite of bits 23:0 of a telltale entry whose alpha is 0 in both paths' copies therefore gives neither a fault nor an interrupt at any time. A palette write that gives a mismatch under the rules of `Checking in eco1`_ raises ``fault_irq`` only through the logged fault, with ``IRQ_EN.FAULT`` set. ``Q_OVERFLOW`` follows the queues alone, so the telltale layer never sets or clears it.
+
+A ``STATUS`` or ``IRQ_EN`` write changes the flags or enables in the cycle after the core performs it, and ``fault_irq`` follows one cycle later, as after a dropped record. The core performs the access before ``reg_ack`` rises (see `Requests that meet in eco2`_), so ``fault_irq`` has followed the write by the second rising edge of ``clk_core`` after the rise of ``reg_ack``.
+
+Requests that meet in eco12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes are those of `Requests that meet`_ and `Requests that meet in eco2`_, except for the telltale palettes. For those, the telltale palette row of `Checking in eco1`_ replaces the palette row of `Requests that meet`_, which still holds for the graphics palettes. A write to a telltale entry whose alpha is 0 in both paths' copies, before and after the write, therefore gives no mismatch at any time, and the vertical-blanking window applies to a telltale write only where it changes an entry that is visible in either copy or changes an alpha from or to 0.
+
+The changes add no resource that both use. A telltale palette access and a ``STATUS`` or ``IRQ_EN`` access are two register accesses, which the register port performs one at a time, and a telltale palette write does not change when a record is written or dropped. No other pair of requests has an outcome of its own in eco12.
+
+Resets in eco12
+~~~~~~~~~~~~~~~
+
+Both resets act as described in `Resets`_ and `Resets in eco2`_. A reset changes no palette entry, so the telltale entries with a nonzero alpha are the same after it as before it. Which pixels record word 2 takes also depends on the settings. ``rst_core_n`` returns the pending set to its reset values, in which the telltale layer is enabled (``LAYER_EN`` bit 2) and read from ``TT_ADDR`` = 0 with ``TT_STRIDE`` = 3072, so a frame started after a core reset without new settings takes its telltale index bytes from there. ``rst_reg_n`` changes no setting.

@@ -4,6 +4,7 @@ ECO_BUILD = build/eco/$(ECO_REV)
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCH_DIR ?= $(ECO_ROOT)/eco/$(ECO_REV)
 ECO_PATCHES = $(sort $(wildcard $(abspath $(ECO_PATCH_DIR))/*.patch))
+ECO_SERIES = $(wildcard $(abspath $(ECO_PATCH_DIR))/series)
 
 ECO_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_MACRO_LIBS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
@@ -13,13 +14,39 @@ ECO_READ = $(foreach lib,$(ECO_LIBS) $(ECO_MACRO_LIBS),read_liberty -lib $(lib);
 
 .PHONY: eco-src eco-elab eco-synth eco-count
 
-# base sources with the revision's patches, rtl first and then the bench
-# a patch that applies only with fuzz leaves an .orig file, and is refused
+# A patch as it is, or without the hunks named FILE:NUMBER after it in a series, counted
+# from 1 within each file. A named hunk that the patch does not hold stops the build.
+ECO_HUNKS = awk -v drop="$$drop" ' \
+  BEGIN { count = split(drop, names, " "); for (i = 1; i <= count; i++) wanted[names[i]] = 0 } \
+  old > 0 || new > 0 { \
+    if (/^-/) old--; else if (/^[+]/) new--; else if (!/^[\\]/) { old--; new-- } \
+    if (!dropping) print; next } \
+  /^--- / { header = $$0; next } \
+  /^[+][+][+] / { header = header "\n" $$0; file = $$2; sub(/^b\//, "", file); hunk = 0; next } \
+  /^@@ / { \
+    split($$2, range, ","); old = range[2] == "" ? 1 : range[2]; \
+    split($$3, range, ","); new = range[2] == "" ? 1 : range[2]; \
+    key = file ":" ++hunk; dropping = (key in wanted); \
+    if (dropping) { wanted[key] = 1; next } \
+    if (header != "") print header; header = ""; print; next } \
+  { print } \
+  END { for (key in wanted) if (!wanted[key]) { print "no hunk " key > "/dev/stderr"; exit 1 } }'
+
+# Base sources with the revision's patches, rtl first and then the bench, or those of its series.
+# A hunk whose context differs fails and leaves a .rej file, which stops the build. A hunk that
+# has only moved is taken, since eco2's bench hunks sit 173 lines lower once eco1's are in.
 eco-src:
 	test -n "$(ECO_REV)" && test "$(ECO_REV)" = base -o -d $(ECO_PATCH_DIR)
-	cd $(ECO_ROOT) && rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cd $(ECO_ROOT) && rm -rf $(ECO_SRC) $(ECO_BUILD)/patches && mkdir -p $(ECO_SRC) $(ECO_BUILD)/patches
 	cd $(ECO_ROOT) && cp -rL rtl tb design.json $(ECO_SRC)/
-	cd $(ECO_ROOT)/$(ECO_SRC) && for file in $(ECO_PATCHES); do patch -p1 --forward --batch < $$file || exit 1; done
+	cd $(ECO_ROOT) && $(if $(ECO_SERIES),grep -v -e '^#' -e '^ *$$' $(ECO_SERIES),printf '%s\n' $(ECO_PATCHES)) | \
+	  while read -r file drop; do \
+	    [ -n "$$file" ] || continue; \
+	    case $$file in /*) ;; *) file=$(ECO_ROOT)/$$file ;; esac; \
+	    applied=$(ECO_BUILD)/patches/$$(echo $${file#$(ECO_ROOT)/} | tr / _); \
+	    $(ECO_HUNKS) $$file > $$applied || exit 1; \
+	    (cd $(ECO_SRC) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_ROOT)/$$applied) || exit 1; \
+	  done
 	cd $(ECO_ROOT)/$(ECO_SRC) && ! find . -name '*.rej' -o -name '*.orig' | grep .
 	cd $(ECO_ROOT) && python3 eco/design_paths.py $(ECO_SRC)
 

@@ -1,4 +1,7 @@
-set revision eco2
+# eco12 runs the same edits on eco1's database under its own name
+if { ![info exists revision] } {
+  set revision eco2
+}
 source $::env(BLOCK_FLOW_DIR)/eco_common.tcl
 
 # register file: the overflow flag, its interrupt enable and their read bits

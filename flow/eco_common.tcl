@@ -3,6 +3,7 @@ source_env_var_if_exists PLATFORM_TCL
 set results $::env(RESULTS_DIR)
 source $::env(BLOCK_FLOW_DIR)/reroute.tcl
 source $::env(BLOCK_FLOW_DIR)/spef_corners.tcl
+source $::env(BLOCK_FLOW_DIR)/eco_sizing.tcl
 
 # corners
 define_corners {*}$::env(REPAIR_CORNERS)
@@ -32,10 +33,6 @@ report_state before
 # names
 # Instance names keep the RTL's hierarchy. Registers are looked up without the suffix that
 # Yosys appends to a flop's name ($_DFF_P_ and the like).
-proc plain_name { object } {
-  return [string map {\\ {}} [$object getName]]
-}
-
 set instances {}
 set registers {}
 foreach inst [$block getInsts] {
@@ -82,15 +79,6 @@ proc stores_inverse { inst } {
 }
 
 # pins and nets
-proc output_iterm { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc input_iterms { inst } {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -108,16 +96,6 @@ proc driver { net } {
     }
   }
   return ""
-}
-
-proc load_count { net } {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr count
-    }
-  }
-  return $count
 }
 
 proc is_repeater { inst } {
@@ -490,10 +468,103 @@ proc endpoints { inst { depth 3 } } {
   return $found
 }
 
+# sizing
+# The ECO's cells are sized at their placement, on wires estimated from their pins' spread,
+# with the global route's margins, and again on the extraction of the routed result with the
+# repair stage's margins. Only the ECO's own cells change size, and only its own nets take a buffer.
+proc half_perimeter { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set in [open $::env(PLATFORM_DIR)/setRC.tcl]
+if { ![regexp -line {^set_wire_rc -signal .*-capacitance (\S+)} [read $in] -> wire_cap] } {
+  utl::error FLW 977 "eco: no signal wire capacitance in the platform's setRC.tcl"
+}
+close $in
+
+# A net without parasitics takes a lumped wire of its half perimeter at the platform's signal
+# capacitance per um, a fifth more where it has over three pins for the Steiner tree.
+proc estimate_new_wires { on } {
+  foreach inst [eco_cells] {
+    set out [output_iterm $inst]
+    if { $out eq "" || [$out getNet] eq "NULL" } {
+      continue
+    }
+    set net [$out getNet]
+    set length [ord::dbu_to_microns [half_perimeter $net]]
+    set factor [expr {[llength [$net getITerms]] > 3 ? 1.2 : 1.0}]
+    set load [expr {$on ? $length * $factor * $::wire_cap : 0}]
+    set_load $load [sta::find_net [$net getName]]
+  }
+}
+
+# Each cell that misses takes the next drive of its family. A cell at its largest drive that
+# still misses on slew or capacitance gets a buffer at the middle of its loads.
+set eco_buffers 0
+proc size_eco_cells { slew_margin cap_margin setup_margin } {
+  set changed 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set resized 0
+    foreach inst [eco_cells] {
+      if { ![misses $inst $slew_margin $cap_margin $setup_margin] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set next [larger $master]
+      if { $next ne "" } {
+        replace_cell [plain_name $inst] $next
+        utl::info FLW 907 "eco: [plain_name $inst] from $master to $next"
+        incr resized
+        continue
+      }
+      lassign [cell_loading $inst] slew cap slack
+      if { $slew <= $::slew_limit * (1 - $slew_margin / 100.0) && $cap <= 0.3 * (1 - $cap_margin / 100.0) } {
+        continue
+      }
+      set net [[output_iterm $inst] getNet]
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [centre [$iterm getInst]] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set x [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]]
+      set y [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      set name ${::revision}_buffer_$::eco_buffers
+      insert_buffer -buffer_cell $::env(REPAIR_BUFFER) -net [sta::find_net [$net getName]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      utl::info FLW 908 "eco: [plain_name $inst] at its largest drive gets $name"
+      incr ::eco_buffers
+      incr resized
+    }
+    incr changed $resized
+    if { $resized == 0 } {
+      break
+    }
+  }
+  return $changed
+}
+
+
 set before_places {}
 foreach inst [$block getInsts] {
   dict set before_places [plain_name $inst] [$inst getLocation]
 }
+set base_names $before_places
 
 set before [net_shapes $block]
 

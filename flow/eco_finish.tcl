@@ -1,43 +1,198 @@
-# legal places for the new cells alone
-set new_names {}
-foreach inst $added {
-  dict set new_names [plain_name $inst] 1
+# sizing at placement
+# The new nets carry no parasitics yet, so each takes a wire estimated from its pins, and the
+# cells are sized with the global route's margins.
+estimate_new_wires 1
+size_eco_cells $::env(SLEW_MARGIN) $::env(CAP_MARGIN) $::env(SETUP_SLACK_MARGIN)
+report_eco_paths placed
+estimate_new_wires 0
+
+# Every cell of the base is LOCKED while the ECO's cells are legalised, and PLACED again after,
+# so that only the ECO's cells move.
+proc legalise { keep } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $keep $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [plain_name $inst]] } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+
+# The router can stop with DRT-1231 on a pin of a net that the ECO left alone (first tries of
+# this script with the antenna repair at global route: place26051/X in eco2, the scan input of
+# u_signature_b/tt_state[17] in eco1). Such a net loses its wire and is routed again, as are
+# the others, for at most two more tries.
+proc route_with_access { block report } {
+  for { set try 0 } { 1 } { incr try } {
+    utl::teeStringBegin
+    set failed [catch { route_around_trunk $block $report } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if { $try == 2 || $pins eq {} } {
+      error $message
+    }
+    foreach {all pin} $pins {
+      set iterm [$block findITerm $pin]
+      if { $iterm eq "NULL" } {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if { $iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" } {
+        error "eco: $pin, which has no access point, is not found"
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 915 "eco: [$net getName] is routed again for the access to $pin"
+    }
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-set moved {}
-set changed_cells $added
+# antenna diodes
+# A net that the ECO routes again is laid anew from end to end. Long ones broke the antenna
+# rules after routing (eco2 on the base in r15: its address taps rerouted the palette address
+# nets, which took 26 diodes in three rounds of repair, and two violations stayed on eco1's
+# database in r17). Each gate on a rerouted net over DIODE_LENGTH um of half perimeter gets a
+# diode beside it before routing, unless a diode of the net already stands within DIODE_REACH.
+set diode_length 400
+set diode_reach 20
+set eco_diodes 0
+proc changed_nets { before } {
+  set nets {}
+  dict for {name pins} [net_shapes [ord::get_db_block]] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      lappend nets [[ord::get_db_block] findNet $name]
+    }
+  }
+  return $nets
+}
+
+proc add_diodes { nets } {
+  set master [[ord::get_db] findMaster $::env(SRAM_DIODE_CELL)]
+  set reach [ord::microns_to_dbu $::diode_reach]
+  foreach net $nets {
+    if { [ord::dbu_to_microns [half_perimeter $net]] <= $::diode_length } {
+      continue
+    }
+    set diodes {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst getMaster] eq $master } {
+        lappend diodes [centre $inst]
+      } elseif { [$iterm isInputSignal] && ![[$inst getMaster] isBlock] } {
+        lappend gates $inst
+      }
+    }
+    foreach gate $gates {
+      set here [centre $gate]
+      if { [lsearch -exact [lmap diode $diodes { expr {[distance $here $diode] <= $reach} }] 1] >= 0 } {
+        continue
+      }
+      set diode [odb::dbInst_create [ord::get_db_block] $master ${::revision}_diode_$::eco_diodes]
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      lappend diodes $here
+      incr ::eco_diodes
+    }
+  }
+  utl::info FLW 916 "eco: $::eco_diodes antenna diodes beside gates of long rerouted nets"
+}
+
+proc route_changes { before cells } {
+  set nets [take_out_changed_wires [ord::get_db_block] $before]
+  set released [release_held_wires [ord::get_db_block] $cells $nets $::env(REPAIR_HELD_HALO)]
+  utl::info FLW 976 "eco: [llength $nets] nets routed again, and $released held clock nets that lie over a changed cell or pin"
+  global_route -end_incremental
+  route_with_access [ord::get_db_block] $::env(REPORTS_DIR)/${::revision}_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::results/6_1_fill.odb
+  write_sdc -no_timestamp $::results/6_1_fill.sdc
+  return [llength $nets]
+}
+
+add_diodes [changed_nets $before]
+legalise [eco_cells]
+set changed_cells [eco_cells]
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
   if { [dict exists $before_places $name] && [dict get $before_places $name] ne [$inst getLocation] } {
-    lappend moved $name
     lappend changed_cells $inst
   }
 }
+set rerouted [route_changes $before $changed_cells]
 
-set rerouted_nets [take_out_changed_wires $block $before]
-set rerouted [llength $rerouted_nets]
-set released [release_held_wires $block $changed_cells $rerouted_nets $::env(REPAIR_HELD_HALO)]
-utl::info FLW 976 "eco: $released held clock nets lie over a changed cell or pin and are routed again"
-global_route -end_incremental
+# sizing on the extraction
+# The routed result is extracted and checked in a session of its own (flow/eco_check.tcl). A cell
+# of the ECO that misses the repair stage's margins takes its next drive, and is legalised and
+# routed again, for at most two rounds.
+set out [open $results/${revision}_base_names.txt w]
+puts $out [join [dict keys $base_names] "\n"]
+close $out
+proc check_routed { label } {
+  set stem $::results/${::revision}_after
+  read_corner_spefs $::results/6_1_fill.odb ${::revision}_after
+  set misses_file $::results/${::revision}_misses.txt
+  file delete $misses_file
+  exec env ECO_CHECK_ODB=$::results/6_1_fill.odb ECO_CHECK_SPEF=$stem ECO_CHECK_LABEL=$label \
+    ECO_CHECK_BASE=$::results/${::revision}_base_names.txt ECO_CHECK_MISSES=$misses_file \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(BLOCK_FLOW_DIR)/eco_check.tcl \
+    >@ stdout 2>@ stderr
+  if { ![file exists $misses_file] } {
+    error "eco: the routed check wrote no $misses_file"
+  }
+  set in [open $misses_file]
+  set misses [string trim [read $in]]
+  close $in
+  return $misses
+}
 
-route_around_trunk $block $::env(REPORTS_DIR)/${revision}_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+set rounds 0
+while { 1 } {
+  set missing [check_routed [expr {$rounds == 0 ? "routed" : "routed after round $rounds"}]]
+  if { $missing eq {} } {
+    break
+  }
+  if { $rounds == 2 } {
+    utl::warn FLW 917 "eco: [llength $missing] cells miss the repair margins after $rounds rounds: $missing"
+    break
+  }
+  incr rounds
+  utl::info FLW 918 "eco: round $rounds sizes again for [llength $missing] cells: $missing"
+  remove_fillers
+  set before_round [net_shapes $block]
+  global_route -start_incremental
+  set resized {}
+  foreach miss $missing {
+    lassign $miss name next
+    if { $next eq "-" } {
+      utl::warn FLW 919 "eco: $name misses at its largest drive"
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [lindex [lmap cell [eco_cells] { expr {[plain_name $cell] eq $name ? $cell : [continue]} }] 0]
+    }
+    replace_cell [plain_name $inst] $next
+    utl::info FLW 907 "eco: $name to $next"
+    lappend resized $inst
+  }
+  set diodes_before [eco_cells]
+  add_diodes [changed_nets $before_round]
+  set resized [concat $resized [lmap inst [eco_cells] { expr {[lsearch -exact $diodes_before $inst] < 0 ? $inst : [continue]} }]]
+  legalise $resized
+  incr rerouted [route_changes $before_round $resized]
+}
+utl::info FLW 904 "eco: $rounds rounds of sizing on the extraction"
 
 # chain listing
 # The base's listing gets each new flop ahead of the flop it was stitched before.
@@ -77,8 +232,16 @@ if { [file exists $results/eco_base_chains.txt] } {
   utl::warn FLW 993 "eco: no chain listing of the base, so none is written"
 }
 
-utl::info FLW 994 "eco: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, $rerouted nets routed again"
-utl::info FLW 995 "eco: added [lsort [dict keys $new_names]]"
+set new_names [lsort [lmap inst [eco_cells] { plain_name $inst }]]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if { [dict exists $before_places $name] && [dict get $before_places $name] ne [$inst getLocation] } {
+    lappend moved $name
+  }
+}
+utl::info FLW 994 "eco: [llength $new_names] cells added, [llength $removed] removed, [llength $moved] moved, $rerouted nets routed again"
+utl::info FLW 995 "eco: added $new_names"
 utl::info FLW 996 "eco: removed [lsort $removed]"
 utl::info FLW 997 "eco: moved [lsort $moved]"
 dict for {old new} $renamed {
@@ -88,5 +251,3 @@ foreach pair $stitched {
   utl::info FLW 998 "eco: [lindex $pair 0] stitched ahead of [lindex $pair 1]"
 }
 
-read_corner_spefs $results/6_1_fill.odb ${revision}_after
-report_state after

@@ -112,7 +112,7 @@ flow-layout-picture:
 # model comes from a session with its corner alone, since with several corners loaded the
 # fast model took the slow corner's clock-to-output.
 FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
-FLOW_VIEW_REVISIONS = base eco1 eco2
+FLOW_VIEW_REVISIONS = base eco1 eco2 eco12
 FLOW_VIEW_CORNERS = slow typ fast
 FLOW_VIEW_MODES = func shift
 flow_view_results = $(FLOW_WORK)/results/ihp-sg13g2/scanout_lockstep/$(1)

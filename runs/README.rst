@@ -232,4 +232,37 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - databases equal to r18's
      - :doc:`r20_release`
 
+   * - r21
+     - 2d61292 with this record's ``flow/view_abstract.tcl`` and ``scripts/top_grid``
+     - abstract of the base revision into a test folder, ``make top-grid`` on it and on release 1.0's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - TopMetal1: 37 VDD and 38 VSS pin shapes, 76 obstructions; 481 of 481 VDD and 456 of 456 VSS crossings connected (0 on release 1.0's abstract)
+     - :doc:`r21_abstract_supply_pins`
+
+   * - r22
+     - 2d61292 with the ECO scripts of this record (sized cells, diodes before routing)
+     - ``make eco1`` and ``make eco2`` on release 1.0's base, sign-off with ``--record``
+     - +0.389 (eco1), +0.332 (eco2), sign-off
+     - 0
+     - +0.054 (both, sign-off)
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS for both, 31 passed each
+     - eco1 174 cells added by the script (55 diodes), eco2 101 (87 diodes); sign-off counts 119 and 14
+     - :doc:`r22_eco_sized`
+
+   * - r23
+     - as r22, with ``eco/eco12`` and ``signoff/eco12.toml``
+     - ``make eco12`` on r22's eco1, sign-off with ``--record``
+     - +0.379, sign-off
+     - 0
+     - +0.054, sign-off
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS, 31 passed, 4 of 4 faults caught
+     - 105 cells added by the script (91 diodes); sign-off counts 14 against eco1
+     - :doc:`r23_eco12`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Release run: sign-off of the routed base revision and the project's own checks on the same
-# database; the two ECO revisions built on it, each signed off and checked the same way; and
-# the hand-off views of all three. make signoff calls this after make final.
+# database; the ECO revisions, eco1 and eco2 built on the base and eco12 on eco1, each signed
+# off and checked the same way; and the hand-off views of all four. make signoff calls this
+# after make final.
 #
-# Cores: the base's sign-off (SIGNOFF_CORES) runs beside the two ECO builds (ECO_THREADS each);
-# each revision's sign-off starts when its build ends, or at once when its stamp shows the
-# build's inputs unchanged.
+# Cores: the base's sign-off (SIGNOFF_CORES) runs beside the eco1 and eco2 builds (ECO_THREADS
+# each), and the eco12 build beside eco1's sign-off. Each revision's sign-off starts when its
+# build ends, or at once when its stamp shows the build's inputs unchanged.
 set -uo pipefail
 root=build/flow/results/ihp-sg13g2/scanout_lockstep
 log=build/signoff_all
@@ -31,9 +32,9 @@ step() {
   tail -2 $log/$name.log
 }
 
-# the checks of one revision on its final database, and its views; the base adds its clock
-# report, the proof and the floorplan check, which an ECO cannot change. Sign-off runs in the
-# background while the other checks run, since only the clock report reads its results.
+# the checks of one revision on its final database, and its views; the base adds the proof and
+# the floorplan check, which an ECO cannot change. Sign-off runs in the background while the
+# other checks run, since only the clock report reads its results.
 revision() {
   local rev=$1 results=$root/$1
   if [ ! -f $results/6_final.odb ] || [ ! -f $results/6_final.v ]; then
@@ -61,12 +62,14 @@ revision() {
   fi
   # the views read the revision's final results in sessions of their own, one corner at a time
   step $rev-views make --no-print-directory views-$rev
-  wait $signoff_job
   if [ $rev = base ]; then
-    # the clock report reads sign-off's extraction of each corner
-    step base-clock env CLOCK_ODB=$results/6_final.odb CLOCK_SPEF_DIR=build/signoff/base/parasitics \
-      openroad -no_init -exit scripts/clock_report.tcl
+    # a chip grid of TopMetal2 straps dropped onto the abstract's supply pins
+    step base-top-grid make --no-print-directory top-grid
   fi
+  wait $signoff_job
+  # the clock report reads the revision's own sign-off extraction of each corner
+  step $rev-clock env CLOCK_ODB=$results/6_final.odb CLOCK_SPEF_DIR=build/signoff/$rev/parasitics \
+    openroad -no_init -exit scripts/clock_report.tcl
 }
 
 if [ ! -f $root/base/6_final.odb ]; then
@@ -75,17 +78,26 @@ if [ ! -f $root/base/6_final.odb ]; then
   exit 2
 fi
 
+# an ECO revision's build, then its checks; eco12's build starts once eco1's has passed
+eco() {
+  local rev=$1
+  step $rev-build make --no-print-directory $rev
+  if [ "$(cat $log/$rev-build.status)" = pass ]; then
+    if [ $rev = eco1 ]; then
+      eco eco12 &
+    fi
+    revision $rev
+  fi
+  wait
+}
+
 revision base &
-for rev in eco1 eco2; do
-  ( step $rev-build make --no-print-directory $rev
-    if [ "$(cat $log/$rev-build.status)" = pass ]; then
-      revision $rev
-    fi ) &
-done
+eco eco1 &
+eco eco2 &
 wait
 
-# 8 steps for the base and 6 for each ECO revision; a step that never ran counts as failed
-expected=20
+# 9 steps for the base and 7 for each ECO revision; a step that never ran counts as failed
+expected=30
 passed=$(grep -lx pass $log/*.status | wc -l)
 failed=$((expected - passed))
 for status in $log/*.status; do

@@ -1,0 +1,2 @@
+set revision eco12
+source $::env(BLOCK_FLOW_DIR)/eco2.tcl

@@ -1,0 +1,43 @@
+# The routed ECO's own check, in a session of its own that reads nothing but the database, its
+# extraction and the constraints. The ECO's session keeps the wires that it estimated for the new
+# nets at placement, and those would stand in for the extraction there.
+source $::env(SCRIPTS_DIR)/load.tcl
+define_corners {*}$::env(REPAIR_CORNERS)
+foreach corner $::env(REPAIR_CORNERS) {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(ECO_CHECK_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(BLOCK_FLOW_DIR)/eco_sizing.tcl
+foreach corner $::env(REPAIR_CORNERS) {
+  read_spef -corner $corner $::env(ECO_CHECK_SPEF)_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_max_fanout 8 [current_design]
+
+set in [open $::env(ECO_CHECK_BASE)]
+set base_names {}
+foreach name [split [read $in] "\n"] {
+  dict set base_names $name 1
+}
+close $in
+
+foreach corner $::env(REPAIR_CORNERS) {
+  utl::info FLW 990 [format "eco %s %s: setup %.3f ns, hold %.3f ns" $::env(ECO_CHECK_LABEL) $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_eco_paths $::env(ECO_CHECK_LABEL)
+
+# cells that miss the repair stage's margins, each with its next drive, or - at the largest
+set out [open $::env(ECO_CHECK_MISSES) w]
+foreach inst [eco_cells] {
+  if { [misses $inst $::env(REPAIR_SLEW_MARGIN) $::env(REPAIR_CAP_MARGIN) $::env(REPAIR_SETUP_MARGIN)] } {
+    set next [larger [[$inst getMaster] getName]]
+    puts $out [list [plain_name $inst] [expr {$next eq "" ? "-" : $next}]]
+  }
+}
+close $out

@@ -29,4 +29,6 @@ Each patch in `faults/` changes one line of a revision's RTL patch in `eco/`. Th
 | `faults/eco2_not_sticky.patch` | `Q_OVERFLOW` holds for one cycle only | `overflow`, `STATUS` reads without bit 8 |
 | `faults/eco2_irq_unmasked.patch` | `Q_OVERFLOW` raises `fault_irq` without its enable | `queue_flag`, `fault_irq` rose with `IRQ_EN` bit 8 clear |
 
+The combined revision `eco12` applies both RTL patches from `eco/eco1/` and `eco/eco2/` themselves (`eco/eco12/series`), so a fault patch reaches its sources unchanged. Its configuration `signoff/eco12.toml` plants the same four faults, each built with `make -f eco/eco.mk eco-src ECO_REV=eco12`. Sign-off allows twelve bench runs, so eco12's bench runs eco2's `queue_flag` and then eco1's `telltale` in one run (`+test=queue_flag +next=telltale`, with a reset of both domains between them). With each fault applied to a copy of the project, `make -f eco/eco.mk eco-sim ECO_REV=eco12` failed: `eco1_path_a_alpha` in 11 of its 12 runs and `eco1_path_b_hold` in 10 (the telltale half of the combined run among them), `eco2_not_sticky` in `overflow` and in the queue_flag half of the combined run, and `eco2_irq_unmasked` in the combined run alone (`fault_irq rose with Q_OVERFLOW set and IRQ_EN bit 8 clear`).
+
 Each patch was made by editing one line of a copy of the revision's `rtl.patch` and taking `diff -u` of the two copies. No fault was planted in path B's overflow input, because path B's queue drops no record in operation (`doc/interface.rst`, Overflow flag), so no bench can reach it.
