@@ -1,7 +1,7 @@
 r22: eco1 and eco2 with sized ECO logic and diodes before routing
 ===================================================================
 
-Release 1.0 built each ECO's new gates at their smallest drive, so eco2's address decode ran at slews up to 1.85 ns on the base (r15) and missed setup by 0.048 ns on eco1's database (r17). Its rerouted nets also broke the antenna rules after routing, which took two rounds of diode repair and the detailed router three times on the base, and left two violations on eco1's database. Run r22 builds both revisions again with the scripts of this record, with ``make eco1`` and ``make eco2`` at 4 threads each on the base of release 1.0 (``6_final.odb`` 79213245c782), and signs each off with ``--record``.
+Release 1.0 built each ECO's new gates at their smallest drive, so eco2's address decode ran at slews up to 1.85 ns on the base (r15) and missed setup by 0.048 ns on eco1's database (r17). Its rerouted nets also broke the antenna rules after routing, which took two rounds of diode repair and the detailed router three times on the base, and left two violations on eco1's database. Run r22 builds both revisions again with the scripts of this record, with ``make eco1`` and ``make eco2`` at 4 threads each on the base of release 1.0 (``6_final.odb`` 79213245c782, the first 12 digits of its SHA-1 as in the other records), and signs each off with ``--record``.
 
 Sizing
 ------
@@ -14,7 +14,7 @@ Sizing
    [INFO FLW-0907] eco: u_signature_b/first_tt[1]$_DFFE_PN1P_ from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
    [INFO FLW-0904] eco: 0 rounds of sizing on the extraction
 
-The wire estimate is given to the timer with ``set_load`` on each new net, and the timer then keeps that wire for the net even after the extraction is read: a test on eco2's database gave ``eco2_clear_inverse_net`` 3.7 fF with the extraction read after a ``set_load 0``, against 72 fF on ``eco2_address_high_net``, which had no ``set_load``. The builds of this record checked and reported the routed ECO in their own session, and so judged the new nets on their pins alone (eco2: 0.303 ns and 16.3 fF). The figures below come from ``flow/eco_check.tcl``, which now makes that check in a session of its own that reads only the routed database, its extraction and the constraints, and was run on both databases after the builds. It finds no cell under the repair margins in either revision, the same answer as the builds gave, so the fixed script takes the same decisions. A rebuild of eco2 with the fixed script, in a work folder of its own, gave the same database byte for byte (``6_final.odb`` 2c9b68568307 both times) and the same figures from its own check. With ``REPAIR_SETUP_MARGIN`` raised to 0.5 ns, the check lists five of eco2's cells on the flag's path, each with its next drive, and ``eco2_clear_inverse`` (``sg13g2_nand4_1``, the largest of its family) with none.
+The wire estimate is given to the timer with ``set_load`` on each new net, and the timer then keeps that wire for the net even after the extraction is read: a test on eco2's database gave ``eco2_clear_inverse_net`` 3.7 fF with the extraction read after a ``set_load 0``, against 72 fF on ``eco2_address_high_net``, which had no ``set_load``. The builds of this record checked and reported the routed ECO in their own session, and so judged the new nets on their pins alone (eco2: 0.303 ns and 16.3 fF). The figures below come from ``flow/eco_check.tcl``, which now makes that check in a session of its own that reads only the routed database, its extraction and the constraints, and was run on both databases after the builds. It finds no cell under the repair margins in either revision, the same answer as the builds gave, so the fixed script takes the same decisions. A rebuild of eco2 with the fixed script, in a work folder of its own, gave the same database byte for byte (``6_final.odb`` e0b3a1322e06 both times) and the same figures from its own check. With ``REPAIR_SETUP_MARGIN`` raised to 0.5 ns, the check lists five of eco2's cells on the flag's path, each with its next drive, and ``eco2_clear_inverse`` (``sg13g2_nand4_1``, the largest of its family) with none.
 
 On eco2 the estimate at placement lies below the routed figures (1.373 ns and 168.5 fF estimated at placement, 1.808 ns and 158.2 fF routed, each the worst over the ECO's nets), and the routed slew stays under the limit less the repair margin (2.131 ns) but not under the limit less the global route's margin (1.755 ns).
 
@@ -45,7 +45,7 @@ eco2 now routes once. eco1's two violations lay on nets that the ECO did not cha
 Results
 -------
 
-Worst slew and capacitance over the ECO's nets, and setup and hold on paths through its cells, from ``flow/eco_check.tcl`` on each revision's final database with the script's own extraction. The slew and capacitance are the worst over the three corners.
+Worst slew and capacitance over the ECO's nets, and setup and hold on paths through its cells, from ``flow/eco_check.tcl`` on each revision's final database with the script's own extraction, run once with all three corners and once for each corner alone (``REPAIR_CORNERS=slow`` and so on) for the slew and capacitance of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +62,12 @@ Worst slew and capacitance over the ECO's nets, and setup and hold on paths thro
    * - Nets routed again
      - 315
      - 41
-   * - Worst slew, capacitance on the ECO's nets
-     - 1.313 ns, 220.6 fF
-     - 1.808 ns (1.848 ns in r15), 158.2 fF
+   * - Worst slew on the ECO's nets, slow, typical, fast
+     - 1.313, 0.781, 0.470 ns
+     - 1.808 (1.848 in r15), 1.000, 0.626 ns
+   * - Worst capacitance on the ECO's nets, slow, typical, fast
+     - 220.6, 200.6, 180.8 fF
+     - 158.2, 143.5, 128.9 fF
    * - Setup on the ECO's paths, slow, typical, fast
      - +1.473, +4.099, +5.655 ns
      - +0.332 (+0.618 in r15), +3.720, +5.545 ns
@@ -135,9 +138,9 @@ Sign-off
      - 2 of 2
      - 2 of 2
 
-Sign-off counts no antenna diode as an added cell, so the goal stays where it was. Its placement check held every cell of the base in place. The power figure is 82.09 mW for eco1 and 82.18 mW for eco2, the IR drop 0.133% for both.
+The final databases are eco1 ``6_final.odb`` 04fd82de9ca8 and eco2 e0b3a1322e06. Sign-off counts no antenna diode as an added cell, so the goal stays where it was. Its placement check held every cell of the base in place. The power figure is 82.09 mW for eco1 and 82.18 mW for eco2, the IR drop 0.133% for both.
 
 Not checked
 -----------
 
-The slew and capacitance above are worst over the corners, not given for each corner. The estimate at placement was not compared net by net with the extraction.
+The estimate at placement was not compared net by net with the extraction.

@@ -1,7 +1,7 @@
 r23: revision eco12, both late changes on one part
 ===================================================
 
-Revision eco12 is eco2's change made on eco1's finished database, as a stepping from eco1's masks would take it. Run r23 builds it with ``make eco12`` (4 threads) on r22's eco1 database (``6_final.odb`` 9af1f3923b1e), with the sized scripts of r22, and signs it off with ``--record``. Its RTL is the base's with eco1's and then eco2's patch (``eco/eco12/series``), and its synthesis keeps eco1's netlist for every module that eco2's patch leaves alone::
+Revision eco12 is eco2's change made on eco1's finished database, as a stepping from eco1's masks would take it. Run r23 builds it with ``make eco12`` (4 threads) on r22's eco1 database (``6_final.odb`` 04fd82de9ca8, SHA-1), with the sized scripts of r22, and signs it off with ``--record``. Its RTL is the base's with eco1's and then eco2's patch (``eco/eco12/series``), and its synthesis keeps eco1's netlist for every module that eco2's patch leaves alone::
 
    keep_modules: 117 modules from the base, 2 synthesised from the patched files reg_file.sv scanout_lockstep.sv
 
@@ -38,7 +38,7 @@ Build
    [INFO FLW-0904] eco: 0 rounds of sizing on the extraction
    [INFO FLW-0994] eco: 105 cells added, 0 removed, 0 moved, 41 nets routed again
 
-The script placed, sized and stitched the same 14 cells as on the base. The one antenna violation after routing lay on ``pal_wdata[22]``, a net that the ECO does not change and the router laid again beside the new cells, and one round of repair mended it. ``flow/eco_check.tcl`` on the final database (with eco1's cell names as the start) found no cell under the repair margins.
+The final database is ``6_final.odb`` afac005c9a2d. The script placed, sized and stitched the same 14 cells as on the base. The one antenna violation after routing lay on ``pal_wdata[22]``, a net that the ECO does not change and the router laid again beside the new cells, and one round of repair mended it. ``flow/eco_check.tcl`` on the final database (with eco1's cell names as the start) found no cell under the repair margins. The figures of r23 below come from that check with all three corners, and with each corner alone for the slew and capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +46,12 @@ The script placed, sized and stitched the same 14 cells as on the base. The one 
    * - Figure (flow's extraction)
      - r17, unsized
      - r23
-   * - Worst slew, capacitance on the ECO's nets
-     - 1.817 ns on ``eco2_address_high``, 67 fF
-     - 1.642 ns, 157.7 fF
+   * - Worst slew on the ECO's nets, slow, typical, fast
+     - 1.817 ns on ``eco2_address_high`` at the slow corner
+     - 1.642, 0.909, 0.569 ns
+   * - Worst capacitance on the ECO's nets, slow, typical, fast
+     - 67 fF on the same net
+     - 157.7, 143.0, 128.5 fF
    * - Setup on the ECO's paths, slow, typical, fast
      - -0.048 ns at the slow corner
      - +0.692, +3.905, +5.644 ns
@@ -105,4 +108,4 @@ The worst setup path lies in path A's lanes, as on eco1.
 Not checked
 -----------
 
-The slew and capacitance are the worst over the three corners. eco12's faults are those of eco1 and eco2, planted in each change alone, and none is planted where the two meet, since the two changes share no logic.
+eco12's faults are those of eco1 and eco2, planted in each change alone, and none is planted where the two meet, since the two changes share no logic.
