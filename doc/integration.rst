@@ -125,7 +125,7 @@ Hand-off views
    * - ``scanout_lockstep_pins.csv``
      - every pin with its direction, layer, edge and position
 
-``make top-grid`` checks an abstract against the chip's straps (``TOP_GRID_LEF`` selects the file, ``build/views/base/scanout_lockstep.lef`` by default). The views of release 1.0 (run r20) were built before run r21 and obstruct the whole of TopMetal1, the stripes included, so they fail that check until ``make views`` builds them again.
+``make top-grid`` checks an abstract against the chip's straps (``TOP_GRID_LEF`` selects the file, ``build/views/base/scanout_lockstep.lef`` by default). The views of release 1.1 (run r24) pass it. Those of release 1.0 (run r20) obstruct the whole of TopMetal1, the stripes included, and fail it.
 
 The timing models are written from the functional constraints without their driving cell on the inputs, because a model would otherwise count that cell's delay into every arc. The chip's own constraints drive the clock and data pins from their real sources. No chip-level timing has been run on the views.
 

@@ -265,4 +265,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 105 cells added by the script (91 diodes); sign-off counts 14 against eco1
      - :doc:`r23_eco12`
 
+   * - r24
+     - 074a3c0, empty build (release 1.1)
+     - ``make signoff``: base, eco1, eco2 and eco12 to GDS, sign-off with ``--release``, own checks with the clock report on each, views, chip grid
+     - +0.394 (base), +0.389 (eco1), +0.332 (eco2), +0.379 (eco12), sign-off
+     - 0
+     - +0.054 (all four, sign-off)
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS for all four, 30 of 30 steps, planted faults 2 of 2, 2 of 2 and 4 of 4
+     - databases equal to r20's (base) and to r22's and r23's (revisions)
+     - :doc:`r24_release`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.
