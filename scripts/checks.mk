@@ -39,3 +39,19 @@ queue-formal:
 # the same proof expecting a pop in the record's cycle to free a slot, which must end in a counterexample
 queue-formal-bad:
 	$(QUEUE_FORMAL) bad; test $$? -eq 2
+
+MARGIN_REV ?= base
+MARGIN_ODB ?= build/flow/results/ihp-sg13g2/scanout_lockstep/$(MARGIN_REV)/6_final.odb
+
+.PHONY: margin margin-bad
+
+# every pin within 85% of its slew and capacitance limits, on sign-off's extraction of each
+# corner of a revision (MARGIN_REV=), which its sign-off run must have written
+margin:
+	python3 scripts/margin_report/run.py --odb $(MARGIN_ODB) \
+	  --spef-dir build/signoff/$(MARGIN_REV)/parasitics --out build/checks/margin_$(MARGIN_REV)
+
+# the placed database with its limits scaled to 5%, which must fail
+margin-bad: place
+	python3 scripts/margin_report/run.py --odb $(FLOW_RESULTS)/3_place.odb --fraction 0.05 \
+	  --corners slow --out build/checks/margin_bad; test $$? -eq 1

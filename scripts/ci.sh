@@ -43,6 +43,7 @@ grep -E "^SIGNOFF|mutants|bench_|coverage" build/ci/function.log | tail -8
 step early make early
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
+step margin-bad make margin-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -34,7 +34,7 @@ step() {
 
 # the checks of one revision on its final database, and its views; the base adds the proof and
 # the floorplan check, which an ECO cannot change. Sign-off runs in the background while the
-# other checks run, since only the clock report reads its results.
+# other checks run, since only the clock and margin reports read its results.
 revision() {
   local rev=$1 results=$root/$1
   if [ ! -f $results/6_final.odb ] || [ ! -f $results/6_final.v ]; then
@@ -70,6 +70,9 @@ revision() {
   # the clock report reads the revision's own sign-off extraction of each corner
   step $rev-clock env CLOCK_ODB=$results/6_final.odb CLOCK_SPEF_DIR=build/signoff/$rev/parasitics \
     openroad -no_init -exit scripts/clock_report.tcl
+  # every pin within 85% of its slew and capacitance limits, on the same extraction
+  step $rev-margin python3 scripts/margin_report/run.py --odb $results/6_final.odb \
+    --spef-dir build/signoff/$rev/parasitics --out build/checks/margin_$rev
 }
 
 if [ ! -f $root/base/6_final.odb ]; then
@@ -96,8 +99,8 @@ eco eco1 &
 eco eco2 &
 wait
 
-# 9 steps for the base and 7 for each ECO revision; a step that never ran counts as failed
-expected=30
+# 10 steps for the base and 8 for each ECO revision; a step that never ran counts as failed
+expected=34
 passed=$(grep -lx pass $log/*.status | wc -l)
 failed=$((expected - passed))
 for status in $log/*.status; do
