@@ -104,6 +104,7 @@ Closed: the specification (`doc/interface.rst`) with the sections of the two lat
 Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), each with SIGNOFF PASS in a `--record` run of its own, the clock report (skew 0.409 to 0.410 ns, insertion 2.410 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the revisions' views were not built. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
 Open:
+- Pin margins: `make margin` (`scripts/margin_report/run.py`) reads sign-off's extraction of each corner with every slew and capacitance limit scaled to 85% and lists each pin over it. On r26 it lists 12 pins at the slow corner (typical and fast pass): four `sg13g2_o21ai_1` in `u_lanes_a` that drive 162 to 178 um to a register at 2.15 to 2.36 ns of 2.507 ns, `input13018` and `fanout31829` at 0.272 and 0.260 of 0.3 pF, and two SRAM outputs at 0.060 and 0.058 of 0.064 pF. The repair's margin round runs `repair_design` on wire load models once the SPEF is read (EST-0027), which is why it left them. A margin round that buffers each such pin on the extraction was tried twice from r26's routed database and stopped both times with two held clock nets of `clk_reg` left unrouted after the round's detailed route, so the flow keeps r26's repair, and `make signoff` now runs the margin report on every revision (34 steps), whose base step fails until this is mended. Holding the ECO's routed nets to the global route's margins was written but not built, and is not committed.
 - The release run of release 2.0: one `make signoff` from an empty build at the release commit, with `--release` for all four revisions, their own checks and their views. Until it is made, release 1.1 stays the signed-off release.
 - Electrical margin: the worst capacitance by slack is an SRAM output at 59.21 of 64 fF at the slow corner (`u_signature_a/u_queue/u_macro/A_DOUT[42]`), inside the repair's own 15% margin. A query of sign-off's slow extraction of r26 finds three SRAM outputs over 85% of their limit (that one, and `u_lanes_b/u_palette_tt_0/u_macro/A_DOUT[3]` and `A_DOUT[7]` at 57.30 and 54.51 fF), each driving 50 to 55 fF of wire. Sign-off names only the worst pin of each check, and the other cells' outputs and inputs were not checked against 85% of their own limits, so the margin is not established for every net. A second margin round of the repair, which changed two more nets, left a held leaf net of the tree unrouted after its antenna round (r26), so the repair keeps one round.
 - After routing, eco2's `eco2_clear_inverse_net` reaches 1.791 ns of slew at the slow corner and eco1's `eco1_first_true_1_net` 223.4 fF. Both were within the global route's margins at global route and are within the repair stage's margins routed, as the base's nets are held, but over the global route's margins (1.755 ns, 210 fF) after routing.
