@@ -193,3 +193,8 @@ export REPAIR_HELD_HALO = 0.5
 # within the margin: in r28's first build, after one round, fanout31829/X stood at 0.2716 of
 # 0.3 pF at the slow corner, and had not been within the margin before it.
 export REPAIR_MARGIN_ROUNDS = 3
+# The margin rounds look for pins within the margin plus this guard, in points of the limit: the
+# project's margin report, on sign-off's extraction of the finished layout, read
+# u_lanes_b/u_palette_tt_0/u_macro/A_DOUT[7] at 55.41 fF, 1.3 points of its 64 fF limit above the
+# flow's own extraction (54.6 fF, r28), which the rounds had judged just inside the margin.
+export REPAIR_MARGIN_GUARD = 3

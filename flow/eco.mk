@@ -48,7 +48,7 @@ $(addsuffix -synth,$(ECO_REVISIONS)): %-synth: $(ECO_RESULTS_ROOT)/%/1_2_yosys.v
 # final database, constraints and chains, the revision's synthesis, the scripts and the
 # configuration), and the build is skipped while they and its results stand.
 ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_common.tcl eco_sizing.tcl eco_finish.tcl eco_check.tcl \
-  reroute.tcl spef_corners.tcl)
+  reroute.tcl spef_corners.tcl margin_pins.tcl)
 eco_inputs = $(call eco_start,$(1))/6_final.odb $(call eco_start,$(1))/6_final.sdc \
   $(wildcard $(call eco_start,$(1))/scan_chains.txt) $(call eco_results,$(1))/1_2_yosys.v \
   $(sort $(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/$(call eco_change,$(1)).tcl) $(ECO_SCRIPTS) $(FLOW_CONFIG)

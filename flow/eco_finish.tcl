@@ -219,18 +219,139 @@ proc check_routed { label } {
   return $misses
 }
 
+# margins of the base's nets
+# The ECO adds loads to nets of the base and routes some of them again, which can bring a pin of
+# the base within the repair's margin of its limits (r29: u_signature_b/u_queue/u_macro/A_DOUT[38]
+# at 86.9% of its capacitance limit at the slow corner on eco1 and eco12, in the project's margin
+# report). The routed result is therefore searched as the repair searches the base
+# (margin_pins.tcl, with the repair's margin and its guard), and each pin found gets a buffer.
+source $::env(BLOCK_FLOW_DIR)/margin_pins.tcl
+set margin_fraction [expr {1 - ($::env(REPAIR_SLEW_MARGIN) + $::env(REPAIR_MARGIN_GUARD)) / 100.0}]
+proc routed_margin_pins { label } {
+  set spefs [concat {*}[lmap corner $::env(REPAIR_CORNERS) {
+    list $corner $::results/${::revision}_after_$corner.spef
+  }]]
+  set pins [margin_pins $::results/6_1_fill.odb $spefs $::margin_fraction \
+    $::env(OBJECTS_DIR)/${::revision}_margin_pins]
+  dict for {pin checks} $pins {
+    foreach check $checks {
+      lassign $check section corner value limit
+      utl::info FLW 806 "eco $label: $pin $section $value of $limit at the $corner corner"
+    }
+  }
+  utl::info FLW 807 "eco $label: [dict size $pins] pins within the repair's margin and guard of their\
+    limits, or over their fanout limits"
+  return $pins
+}
+
+# A pin within the margin gets a buffer, as in the repair: a driver's net, or the net of a cell
+# input, is taken over by a buffer beside the driver; an SRAM input, or a pin that a port
+# drives, gets a buffer beside it that drives it alone. A driver over its fanout limit (an
+# antenna diode counts as a load, and the ECO's diodes take some nets of the base over it: on
+# r28's base, eco1's first build left place25950/X with 14 loads) hands its farthest loads, one
+# more than the excess, to a buffer at their centre. The buffer is made by hand, as in
+# buffer_eco_cell. Clock nets are reported and left.
+set margin_buffers 0
+proc box_centre { object } {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc buffer_margin_pin { pin_name checks } {
+  set pin [sta::find_pin $pin_name]
+  set iterm [expr {$pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+  if { $iterm eq "NULL" } {
+    error "eco: $pin_name within the margin is no cell pin"
+  }
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+    utl::warn FLW 808 "eco: $pin_name within the margin is on a clock net, left as it is"
+    return ""
+  }
+  # one buffer a net and round: a load's pin and its driver's are often both listed
+  if { [lsearch -exact $::margin_nets $net] >= 0 } {
+    return ""
+  }
+  set fanout [lsearch -all -inline -index 0 $checks "max fanout"]
+  set driver [expr {[$iterm isOutputSignal] ? $iterm : [driver $net]}]
+  set loads {}
+  if { $fanout ne {} && [$iterm isOutputSignal] } {
+    lassign [lindex $fanout 0] section corner value limit
+    lassign [box_centre $iterm] dx dy
+    set far {}
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        lassign [box_centre $load] lx ly
+        lappend far [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load]
+      }
+    }
+    set loads [lmap entry [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {$value - $limit}]] {
+      lindex $entry 1
+    }]
+    set how "its [llength $loads] farthest loads go to"
+  } elseif { [lsearch -all -inline -index 0 -not $checks "max fanout"] eq {} } {
+    utl::warn FLW 809 "eco: $pin_name is over its fanout limit ([join $checks {, }]) and drives nothing, left as it is"
+    return ""
+  } elseif { ![$iterm isOutputSignal] && ($driver eq "" || [[[$iterm getInst] getMaster] isBlock]) } {
+    set loads [list $iterm]
+    set how "a buffer beside it,"
+  } else {
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+      }
+    }
+    set loads [lsort -unique $loads]
+    set how "a buffer beside its driver,"
+  }
+  set block [ord::get_db_block]
+  set name ${::revision}_margin_$::margin_buffers
+  set buffer [add_cell $::env(REPAIR_BUFFER) $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [box_centre $load] x y
+    lappend xs $x
+    lappend ys $y
+    move_load $load $out
+  }
+  if { $fanout ne {} || [llength $loads] == 1 } {
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  } else {
+    lassign [box_centre $driver] x y
+  }
+  [$buffer findITerm A] connect $net
+  [output_iterm $buffer] connect $out
+  lappend ::margin_nets $net $out
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 810 "eco: $pin_name ([join $checks {, }]): $how $name"
+  incr ::margin_buffers
+  return $buffer
+}
+
 set rounds 0
 while { 1 } {
-  set missing [check_routed [expr {$rounds == 0 ? "routed" : "routed after round $rounds"}]]
-  if { $missing eq {} } {
+  set label [expr {$rounds == 0 ? "routed" : "routed after round $rounds"}]
+  set missing [check_routed $label]
+  set margin [routed_margin_pins $label]
+  if { $missing eq {} && [dict size $margin] == 0 } {
     break
   }
   if { $rounds == 2 } {
-    utl::warn FLW 917 "eco: [llength $missing] cells miss the global route's margins routed after $rounds rounds: $missing"
+    if { $missing ne {} } {
+      utl::warn FLW 917 "eco: [llength $missing] cells miss the global route's margins routed after $rounds rounds: $missing"
+    }
+    if { [dict size $margin] > 0 } {
+      utl::warn FLW 811 "eco: [dict size $margin] pins are within the repair's margin and guard after $rounds rounds: [dict keys $margin]"
+    }
     break
   }
   incr rounds
-  utl::info FLW 918 "eco: round $rounds sizes again for [llength $missing] cells: $missing"
+  utl::info FLW 918 "eco: round $rounds sizes again for [llength $missing] cells: $missing, and buffers\
+    [dict size $margin] pins within the repair's margin"
   remove_fillers
   set before_round [net_shapes $block]
   global_route -start_incremental
@@ -249,6 +370,13 @@ while { 1 } {
     replace_cell [plain_name $inst] $next
     utl::info FLW 907 "eco: $name to $next"
     lappend resized $inst
+  }
+  set margin_nets {}
+  dict for {pin checks} $margin {
+    set buffer [buffer_margin_pin $pin $checks]
+    if { $buffer ne "" } {
+      lappend resized $buffer
+    }
   }
   set diodes_before [eco_cells]
   add_diodes [changed_nets $before_round]

@@ -228,9 +228,11 @@ report_state after
 # (margin_pins.tcl) and each gets a buffer. repair_design is not run here: once the SPEF is read
 # it weighs nets by wire load models (EST-0027), and in r28's second build it gave a new
 # sg13g2_buf_1, fanout31840, a net of about 1 mm, which the antenna round then took to 12 loads
-# and 0.308 of 0.3 pF at the slow corner. The rounds stop once one finds nothing.
+# and 0.308 of 0.3 pF at the slow corner. The rounds stop once one finds nothing. They look
+# REPAIR_MARGIN_GUARD points inside the margin, since the finished layout's extraction reads a
+# little more than the repair's (config.mk).
 source $::env(BLOCK_FLOW_DIR)/margin_pins.tcl
-set margin_fraction [expr {1 - $::env(REPAIR_SLEW_MARGIN) / 100.0}]
+set margin_fraction [expr {1 - ($::env(REPAIR_SLEW_MARGIN) + $::env(REPAIR_MARGIN_GUARD)) / 100.0}]
 if { $::env(REPAIR_SLEW_MARGIN) != $::env(REPAIR_CAP_MARGIN) } {
   error "repair: margin_pins takes one margin, but slew has $::env(REPAIR_SLEW_MARGIN)% and capacitance $::env(REPAIR_CAP_MARGIN)%"
 }
