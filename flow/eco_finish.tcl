@@ -248,7 +248,7 @@ proc routed_margin_pins { label } {
 # input, is taken over by a buffer beside the driver; an SRAM input, or a pin that a port
 # drives, gets a buffer beside it that drives it alone. A driver over its fanout limit (an
 # antenna diode counts as a load, and the ECO's diodes take some nets of the base over it: on
-# r28's base, eco1's first build left place25950/X with 14 loads) hands its farthest loads, one
+# r28's base, eco1's first build left place25950/X with 14 loads) hands its farthest loads, two
 # more than the excess, to a buffer at their centre. The buffer is made by hand, as in
 # buffer_eco_cell. Clock nets are reported and left.
 set margin_buffers 0
@@ -284,7 +284,11 @@ proc buffer_margin_pin { pin_name checks } {
         lappend far [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load]
       }
     }
-    set loads [lmap entry [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {$value - $limit}]] {
+    # two more than the excess, since the new buffer's input is a gate on the driver's long net
+    # and gets an antenna diode of its own (r31's first build: each driver split to eight loads
+    # came back at nine), but no more than the buffer can take with a diode of its own
+    set count [expr {min($value - $limit + 2, $limit - 1)}]
+    set loads [lmap entry [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {$count - 1}]] {
       lindex $entry 1
     }]
     set how "its [llength $loads] farthest loads go to"
