@@ -331,4 +331,26 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - every ECO net within the global route's margins routed (worst 1.561 ns, eco2); sign-off counts 119, 15 and 14 changed cells; margin report 2 slow-corner pins on eco1 and eco12
      - :doc:`r29_eco_on_r28`
 
+   * - r30
+     - b6a8728
+     - base repair and final stages on r28's route, margin rounds 3 points inside the margin; sign-off with ``--record``
+     - +0.392, sign-off
+     - 0
+     - +0.051, sign-off
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS, 29 passed
+     - margin report passes at every corner (r28: one slow pin at 86.6%); clock power 24.35 mW, skew 0.409 ns; 77,553 placed cells
+     - :doc:`r30_margin_guard`
+
+   * - r31
+     - e74ec44
+     - ``make eco1``, ``make eco2`` and ``make eco12`` on r30's base with a margin round after routing, sign-off with ``--record``
+     - +0.392 (eco1), +0.392 (eco2), +0.392 (eco12), sign-off
+     - 0
+     - +0.055 (eco1), +0.051 (eco2), +0.055 (eco12), sign-off
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS for eco1 and eco2, SIGNOFF PASS for eco12; planted faults 2 of 2, 2 of 2 and 4 of 4
+     - margin report passes at every corner on each; sign-off counts 127, 32 and 32 changed cells
+     - :doc:`r31_eco_on_r30`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -1,64 +1,64 @@
 name,figure,value
 scanout_lockstep-base,bench_check_latency_cycles,14
 scanout_lockstep-base,bench_pixels_per_cycle,2
-scanout_lockstep-base,cell_area_um2,1.392e+06
+scanout_lockstep-base,cell_area_um2,1.3921e+06
 scanout_lockstep-base,core_area_um2,5.33725e+06
 scanout_lockstep-base,die_area_um2,5.44365e+06
 scanout_lockstep-base,excepted_endpoints,3556
 scanout_lockstep-base,exceptions,16
-scanout_lockstep-base,hold_slack_ns,0.051198
+scanout_lockstep-base,hold_slack_ns,0.051214
 scanout_lockstep-base,max_delays_ns,8.4
 scanout_lockstep-base,period_ns,8.417
-scanout_lockstep-base,power_mw,65.8321
-scanout_lockstep-base,setup_slack_ns,0.383215
+scanout_lockstep-base,power_mw,65.8314
+scanout_lockstep-base,setup_slack_ns,0.392099
 scanout_lockstep-base,synth_cells,54007
 scanout_lockstep-base,timed_endpoints,51128
-scanout_lockstep-base,wire_length_um,4.27883e+06
+scanout_lockstep-base,wire_length_um,4.27896e+06
 scanout_lockstep-eco1,bench_check_latency_cycles,14
 scanout_lockstep-eco1,bench_pixels_per_cycle,2
-scanout_lockstep-eco1,cell_area_um2,1.39408e+06
+scanout_lockstep-eco1,cell_area_um2,1.39431e+06
 scanout_lockstep-eco1,core_area_um2,5.33725e+06
 scanout_lockstep-eco1,die_area_um2,5.44365e+06
-scanout_lockstep-eco1,eco_cells_changed,119
-scanout_lockstep-eco1,excepted_endpoints,3588
+scanout_lockstep-eco1,eco_cells_changed,127
+scanout_lockstep-eco1,excepted_endpoints,3592
 scanout_lockstep-eco1,exceptions,16
-scanout_lockstep-eco1,hold_slack_ns,0.051208
+scanout_lockstep-eco1,hold_slack_ns,0.054602
 scanout_lockstep-eco1,max_delays_ns,8.4
 scanout_lockstep-eco1,period_ns,8.417
-scanout_lockstep-eco1,power_mw,65.7517
-scanout_lockstep-eco1,setup_slack_ns,0.37773
+scanout_lockstep-eco1,power_mw,65.7507
+scanout_lockstep-eco1,setup_slack_ns,0.391896
 scanout_lockstep-eco1,synth_cells,54078
-scanout_lockstep-eco1,timed_endpoints,51164
-scanout_lockstep-eco1,wire_length_um,4.28958e+06
+scanout_lockstep-eco1,timed_endpoints,51166
+scanout_lockstep-eco1,wire_length_um,4.29128e+06
 scanout_lockstep-eco12,bench_check_latency_cycles,14
 scanout_lockstep-eco12,bench_pixels_per_cycle,2
-scanout_lockstep-eco12,cell_area_um2,1.39484e+06
+scanout_lockstep-eco12,cell_area_um2,1.39553e+06
 scanout_lockstep-eco12,core_area_um2,5.33725e+06
 scanout_lockstep-eco12,die_area_um2,5.44365e+06
-scanout_lockstep-eco12,eco_cells_changed,14
-scanout_lockstep-eco12,excepted_endpoints,3612
+scanout_lockstep-eco12,eco_cells_changed,32
+scanout_lockstep-eco12,excepted_endpoints,3620
 scanout_lockstep-eco12,exceptions,16
-scanout_lockstep-eco12,hold_slack_ns,0.051206
+scanout_lockstep-eco12,hold_slack_ns,0.054606
 scanout_lockstep-eco12,max_delays_ns,8.4
 scanout_lockstep-eco12,period_ns,8.417
-scanout_lockstep-eco12,power_mw,65.7661
-scanout_lockstep-eco12,setup_slack_ns,0.37773
+scanout_lockstep-eco12,power_mw,65.7685
+scanout_lockstep-eco12,setup_slack_ns,0.391898
 scanout_lockstep-eco12,synth_cells,54074
-scanout_lockstep-eco12,timed_endpoints,51186
-scanout_lockstep-eco12,wire_length_um,4.30146e+06
+scanout_lockstep-eco12,timed_endpoints,51190
+scanout_lockstep-eco12,wire_length_um,4.30543e+06
 scanout_lockstep-eco2,bench_check_latency_cycles,14
 scanout_lockstep-eco2,bench_pixels_per_cycle,2
-scanout_lockstep-eco2,cell_area_um2,1.39278e+06
+scanout_lockstep-eco2,cell_area_um2,1.39331e+06
 scanout_lockstep-eco2,core_area_um2,5.33725e+06
 scanout_lockstep-eco2,die_area_um2,5.44365e+06
-scanout_lockstep-eco2,eco_cells_changed,15
-scanout_lockstep-eco2,excepted_endpoints,3580
+scanout_lockstep-eco2,eco_cells_changed,32
+scanout_lockstep-eco2,excepted_endpoints,3584
 scanout_lockstep-eco2,exceptions,16
 scanout_lockstep-eco2,hold_slack_ns,0.051203
 scanout_lockstep-eco2,max_delays_ns,8.4
 scanout_lockstep-eco2,period_ns,8.417
-scanout_lockstep-eco2,power_mw,65.846
-scanout_lockstep-eco2,setup_slack_ns,0.383215
+scanout_lockstep-eco2,power_mw,65.8491
+scanout_lockstep-eco2,setup_slack_ns,0.3921
 scanout_lockstep-eco2,synth_cells,54003
-scanout_lockstep-eco2,timed_endpoints,51150
-scanout_lockstep-eco2,wire_length_um,4.29075e+06
+scanout_lockstep-eco2,timed_endpoints,51152
+scanout_lockstep-eco2,wire_length_um,4.29312e+06

@@ -2,11 +2,11 @@
 
 A dual-path display scanout lockstep checker for a 130 nm automotive instrument-cluster display controller, in IHP SG13G2. It scans out one 2880 x 1080, 60 Hz panel at two pixels per 118.8 MHz core cycle. Path A fetches a base layer and two indexed layers over AXI, blends them and drives the panel. Path B, a second fetch-and-blend path of different design, renders every line again 1 to 8 lines later. Both reduce each line to CRC-32 signatures, and the checker logs the layer, lane and line of the first mismatch on the fault outputs. The block is flat, with 16 SRAM macros.
 
-![routed layout, run r28](runs/pictures/r28_final.png)
+![routed layout, run r30](runs/pictures/r30_final.png)
 
-The routed layout of run r28, the base revision of release 2.0 with its margin rounds: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue.
+The routed layout of run r30, the base revision of release 2.0 with its margin rounds: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue.
 
-**Release 2.0 is in progress.** Its base revision, rebuilt from synthesis with the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction, gives SIGNOFF PASS in the `--record` run r28 (files of commit 8016c43), with the clock network at 24.35 mW against 40.6 mW in release 1.1 and skew of 0.409 ns against 0.589 ns. eco1, eco2 and eco12, rebuilt on it by their scripts (files of commit 9aa99dd), give SIGNOFF PASS each in their `--record` runs (r29), with every ECO net within the global route's margins after routing. The project's pin margin report finds one pin beyond 85% of its limit on the base (r26: 12) and two on eco1. The release run, one `make signoff` from an empty build with `--release` for all four revisions, their own checks and their views, has not been made, so release 2.0 is not yet signed off. The items still open are listed below. `tb/pending` is empty.
+**Release 2.0 is in progress.** Its base revision, rebuilt from synthesis with the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction, gives SIGNOFF PASS in the `--record` run r30 (files of commit b6a8728), with the clock network at 24.35 mW against 40.6 mW in release 1.1 and skew of 0.409 ns against 0.589 ns. eco1, eco2 and eco12, rebuilt on it by their scripts (files of commit e74ec44), give SIGNOFF PASS each in their `--record` runs (r31), with every ECO net within the global route's margins after routing. The project's pin margin report passes at every corner on all four revisions (r30, r31), for the first time in release 2.0. The release run, one `make signoff` from an empty build with `--release` for all four revisions, their own checks and their views, has not been made, so release 2.0 is not yet signed off. The items still open are listed below. `tb/pending` is empty.
 
 The last signed-off release is **release 1.1**, run r24 at commit 074a3c0: one `make signoff` from an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision and wrote the views of all four, 30 steps of 30. Release 1.0 is run r20 at commit e3ad086. Either is rebuilt from a clean checkout of its commit with `make signoff` (about 2 h 45 min).
 
@@ -14,7 +14,7 @@ The last signed-off release is **release 1.1**, run r24 at commit 074a3c0: one `
 |---|---|---|---|
 | 1.0 | e3ad086 | r20 | base, eco1 and eco2 |
 | 1.1 | 074a3c0 | r24 | eco12 added; ECO logic sized and diodes placed before routing; the clock report on every revision; supply stripes as pins of the abstract. The base's databases are release 1.0's byte for byte |
-| 2.0 (not yet released) | 1d319be and later | r26, r27, r28 (records) | a new clock tree for power and skew margin, so new masks on every layer of the base; a repair round on the routed extraction; ECO cells sized on the global route, new flops hung by clock arrival; DR-33 closed |
+| 2.0 (not yet released) | 1d319be and later | r26 to r31 (records) | a new clock tree for power and skew margin, so new masks on every layer of the base; a repair round on the routed extraction; ECO cells sized on the global route, new flops hung by clock arrival; DR-33 closed |
 
 ## RTL freeze
 
@@ -22,26 +22,26 @@ The RTL is frozen at commit 06bd796, with one later change that alters no logic:
 
 ## Targets
 
-Figures of the base revision from record run r28 (files of commit 8016c43): sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` on sign-off's extraction of each corner, and release 1.1's (r24) beside them. Where a figure of r28 is not given, it is r26's (files of commit 1d319be), whose flow r28 repeats up to the repair.
+Figures of the base revision from record run r30 (files of commit b6a8728): sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` and pin margins from `make margin`, each on sign-off's extraction of each corner, and release 1.1's (r24) beside them. Where a figure of r30 is not given, it is r26's (files of commit 1d319be), whose flow r30 repeats up to the repair.
 
-| Target | Limit | r28 | Release 1.1 (r24) | Source |
+| Target | Limit | r30 | Release 1.1 (r24) | Source |
 |---|---|---|---|---|
-| Setup, slow corner, `func` and `shift` | 0 | +0.383 ns | +0.394 ns | sign-off `slack` |
+| Setup, slow corner, `func` and `shift` | 0 | +0.392 ns | +0.394 ns | sign-off `slack` |
 | Hold, every corner | 0 | +0.051 ns | +0.054 ns | sign-off `slack` |
 | Clock network power, workload, typical corner | 28.0 mW (goal) | 24.35 mW | 40.60 mW | sign-off `goals` |
 | Power, workload, typical corner | none | 65.83 mW | 82.17 mW | sign-off `power` |
 | Clock insertion delay, slow | release 1.1's 2.535 ns | 2.410 ns (1.614 typical, 1.168 fast) | 2.535 ns | `scripts/clock_report.tcl` |
-| Clock skew, slow (`clk_core`) | 0.55 ns (limit 0.6) | 0.409 ns (0.302 typical, 0.245 fast); `clk_reg` 0.085 ns | 0.589 ns | `scripts/clock_report.tcl` |
-| Port registers about their mean | 0.5 ns | 0.117 ns worst of 411 (`clk_core`), 0.039 ns of 82 (`clk_reg`), slow | 0.134 ns | sign-off `clocks` |
+| Clock skew, slow (`clk_core`) | 0.55 ns (limit 0.6) | 0.409 ns (0.302 typical, 0.245 fast); `clk_reg` 0.086 ns | 0.589 ns | `scripts/clock_report.tcl` |
+| Port registers about their mean | 0.5 ns | 0.117 ns worst of 411 (`clk_core`), 0.040 ns of 82 (`clk_reg`), slow | 0.134 ns | sign-off `clocks` |
 | Clock pin slew, typical | 150 ps | 102 ps | 92 ps | sign-off `clocks` |
 | SRAM clock lead, slow | 0.5 to 1.2 ns (DR-8) | 22 of 22 pins inside | 22 of 22 | `scripts/clock_report.tcl` |
-| Slew, within the repair's 15% margin | Liberty and SDC limits | 0.490 of 0.595 ns at `u_fetch_b/u_index_fifo/u_macro/A_ADDR[4]` (82%) | 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]` (97%) | sign-off `electrical` |
-| Capacitance, within the repair's 15% margin | Liberty and SDC limits | 54.56 of 64 fF at `u_lanes_b/u_palette_tt_0/u_macro/A_DOUT[7]` (85.2%, open; 86.6% in `make margin`) | 297.1 of 300 fF at `fanout31641/X` (99%) | sign-off `electrical` |
+| Slew, within the repair's 15% margin | Liberty and SDC limits | 0.485 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[1]` (81.5%); `make margin` passes | 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]` (97%) | sign-off `electrical` |
+| Capacitance, within the repair's 15% margin | Liberty and SDC limits | 52.99 of 64 fF at `u_signature_b/u_queue/u_macro/A_DOUT[34]` (82.8%); `make margin` passes | 297.1 of 300 fF at `fanout31641/X` (99%) | sign-off `electrical` |
 | Fanout | 8 | 8 of 8 | 8 of 8 | sign-off `electrical` |
 | Throughput, 2880 pixels, 400 cycles of read latency | 2.0 pixels per cycle | 2.000 | 2.000 | bench `workload` |
 | Check latency | 20 cycles | 14 cycles | 14 | bench `inject` |
 | Outline | 1.5:1, fixed at RTL freeze | die 2,850.08 x 1,910.00 um | the same | sign-off `goals` |
-| Cells | about 31,000 | 54,007 at synthesis; 77,545 instances after routing, fill aside (r26: 77,541, 4,323 of them antenna diodes) | 78,286, 4,349 diodes | r26, r14 |
+| Cells | about 31,000 | 54,007 at synthesis; 77,553 placed cells after routing, fill aside (r26: 77,541 instances, 4,323 of them antenna diodes) | 78,286, 4,349 diodes | r26, r14 |
 | Scan | 8 chains within 10% | 8 chains of 1,431 or 1,432 flops, 25 of 25 shift checks | the same | `scripts/scan_shift` |
 | Static IR drop | 2% per rail | 0.107% worst rail (VSS) | 0.133% | sign-off `ir` |
 | DRC | no marker | none in the kit's main rules; extra rules not run (below) | the same | sign-off `drc` |
@@ -71,30 +71,31 @@ The registers' clock pins alone take 3.23 mW and the shortest wiring that reache
 
 The two late changes of the requirements are ECOs on routed databases: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Revisions eco1 and eco2 each take one change on the base revision's database. Revision `eco12` carries both, as the stepping that takes eco2's change from eco1's masks would: eco2's script on eco1's finished database. Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/` (eco12 applies both in the order of `eco/eco12/series`, with a merge of the bench), their ECO scripts in `flow/eco1.tcl`, `flow/eco2.tcl` and `flow/eco12.tcl` with the shared `flow/eco_common.tcl`, `flow/eco_sizing.tcl`, `flow/eco_finish.tcl` and `flow/eco_check.tcl`, and their sign-off configurations in `signoff/eco1.toml`, `signoff/eco2.toml` and `signoff/eco12.toml`.
 
-The scripts size each new cell on the global route's parasitics with the global route's margins before detailed routing, check the routed result against the same margins and resize a cell that misses, or give it a buffer at the middle of its loads at its largest drive, put an antenna diode beside each gate of a long rerouted net before routing, and hang each new flop's clock on the leaf net whose arrival is closest to that of the registers it exchanges data with (runs r27 and r29). The rows of `runs/signoff.csv` for the three revisions were written by `signoff run -D rev=REV --record` on r29's databases.
+The scripts size each new cell on the global route's parasitics with the global route's margins before detailed routing, check the routed result against the same margins and resize a cell that misses, or give it a buffer at the middle of its loads at its largest drive, put an antenna diode beside each gate of a long rerouted net before routing, and hang each new flop's clock on the leaf net whose arrival is closest to that of the registers it exchanges data with (runs r27 and r29). After routing they also search the routed ECO as the repair searches the base, for pins within 18% of a slew or capacitance limit and drivers over eight loads with the diodes counted, and buffer them (run r31). The rows of `runs/signoff.csv` for the three revisions were written by `signoff run -D rev=REV --record` on r31's databases.
 
 Each configuration plants faults in the change, which the revision's bench must catch, because sign-off's mutant draw puts none of its 50 mutants in the changed logic: two for eco1 and for eco2, and all four for eco12 (`tests/cases/README.md`). Sign-off allows twelve bench runs, so eco12's bench runs eco2's `queue_flag` test and then, after a reset of both domains, eco1's `telltale` test in one run (`+test=queue_flag +next=telltale`).
 
-The figures are those of the record run r29 on r28's base (files of commit 9aa99dd). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
+The figures are those of the record run r31 on r30's base (files of commit e74ec44). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
 
 | Figure | eco1 | eco2 | eco12 |
 |---|---|---|---|
-| Start | base (r28) | base (r28) | eco1 |
-| Cells added, removed, moved (ECO script) | 176, 12, 0 | 103, 0, 0 | 101, 0, 0 |
-| Nets routed again (ECO script) | 322 | 43 | 41 |
-| Goal `eco_cells_changed` (at most 300) | 119 | 15 | 14 |
+| Start | base (r30) | base (r30) | eco1 |
+| Cells added, removed, moved (ECO script) | 186, 12, 0 | 153, 0, 0 | 154, 0, 0 |
+| Nets routed again (ECO script) | 336 | 77 | 77 |
+| Goal `eco_cells_changed` (at most 300) | 127 | 32 | 32 |
 | New flops' clock arrival, slow, in the window of 2.001 to 2.410 ns | 2.168, 2.168, 2.265, 2.205 ns | 2.139, 2.120 ns | 2.139, 2.120 ns |
-| ECO's own nets: worst slew at global route, slow | 1.293 ns | 1.706 ns after one round of sizing | after one round |
-| ECO's own nets: worst slew routed, before the round after routing, slow | 1.449 ns | 1.795 ns | 1.520 ns |
-| Round after routing (global route's margins) | two cells to their next drive | a buffer for `eco2_clear_inverse` at its largest drive | none needed |
-| ECO's own nets: worst slew routed, slow, typical, fast | 1.102, 0.636, 0.363 ns | 1.561, 0.867, 0.548 ns | 1.520, 0.847, 0.534 ns |
-| ECO's own nets: worst capacitance routed, slow, typical, fast | 229.7, 209.2, 188.9 fF (a driver with a limit above 0.3 pF) | 163.6, 148.3, 133.2 fF | 160.1, 145.2, 130.5 fF |
-| ECO's own paths: setup at slow, typical, fast | +1.516, +4.134, +5.673 ns | +1.286, +4.152, +5.729 ns | +1.104, +4.118, +5.737 ns |
-| ECO's own paths: hold at slow, typical, fast | +0.628, +0.352, +0.197 ns | +0.948, +0.506, +0.261 ns | +0.953, +0.509, +0.262 ns |
-| Setup, hold (sign-off, every corner and mode) | +0.378 ns, +0.051 ns | +0.383 ns, +0.051 ns | +0.378, +0.051 ns |
-| Clock network power, total power (sign-off, workload) | 24.31 mW, 65.75 mW | 24.36 mW, 65.85 mW | 24.315 mW, 65.77 mW |
-| Clock report: insertion, skew at slow (`clk_core`) | 2.410, 0.409 ns; 52 passed | 2.410, 0.410 ns; 52 passed | 2.412, 0.410 ns; 52 passed |
-| Pin margin report (`make margin`) | slow fails on `u_signature_b/u_queue/u_macro/A_DOUT[38]` at 86.9%, `u_lanes_b/u_palette_tt_0/u_macro/A_DOUT[7]` at 86.6% | slow fails on `A_DOUT[7]` at 86.6%, as the base | slow fails on `u_signature_b/u_queue/u_macro/A_DOUT[38]` at 86.9%, `u_lanes_b/u_palette_tt_0/u_macro/A_DOUT[7]` at 86.6% |
+| ECO's own nets: worst slew at global route, slow | 1.294 ns | 1.710 ns after one round of sizing | 1.710 ns after one round of sizing |
+| ECO's own nets: worst slew routed, before the rounds after routing, slow | 1.446 ns | 1.642 ns | 1.453 ns |
+| Rounds after routing | two cells to their next drive; 8 splits of drivers over eight loads | 17 splits, one buffer for 0.247 pF | 17 splits, one buffer for 0.247 pF, as eco2 |
+| Left after the rounds, diodes counted as loads | nothing | two drivers at 9 loads of 8 | two drivers at 9 loads of 8, as eco2 |
+| ECO's own nets: worst slew routed, slow, typical, fast | 1.154, 0.665, 0.380 ns | 1.531, 0.842, 0.531 ns | 1.348, 0.743, 0.470 ns |
+| ECO's own nets: worst capacitance routed, slow, typical, fast | 190.0, 171.7, 153.6 fF | 180.4, 164.2, 148.1 fF | 179.9, 163.7, 147.7 fF |
+| ECO's own paths: setup at slow, typical, fast | +1.512, +4.134, +5.673 ns | +1.014, +3.980, +5.621 ns | +1.008, +3.980, +5.622 ns |
+| ECO's own paths: hold at slow, typical, fast | +0.631, +0.367, +0.215 ns | +0.927, +0.493, +0.253 ns | +0.926, +0.492, +0.252 ns |
+| Setup, hold (sign-off, every corner and mode) | +0.392 ns, +0.055 ns | +0.392 ns, +0.051 ns | +0.392 ns, +0.055 ns |
+| Clock network power, total power (sign-off, workload) | 24.31 mW, 65.75 mW | 24.36 mW, 65.85 mW | 24.32 mW, 65.77 mW |
+| Clock report: insertion, skew at slow (`clk_core`) | 2.410, 0.409 ns; 52 passed | 2.411, 0.410 ns; 52 passed | 2.410, 0.410 ns; 52 passed |
+| Pin margin report (`make margin`) | 3 passed | 3 passed | 3 passed |
 | Planted faults caught by the bench | 2 of 2 | 2 of 2 | 4 of 4 |
 | Sign-off verdict (record run) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
 
@@ -102,13 +103,12 @@ The figures are those of the record run r29 on r28's base (files of commit 9aa99
 
 Closed: the specification (`doc/interface.rst`) with the sections of the two late changes and of the part with both, the plan with its sizes, the derived SRAM clock lead and the clock tree of release 2.0 (`doc/plan.rst`), the review table with the review of both late changes and of the combined specification (`doc/design_review.rst`, every finding closed), the reference model with its proofs and a revision option, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target, locked with release 2.0's work), the read managers' unit benches, coverage and mutation testing in CI, the proof of the signature queues at a full queue (`make queue-formal`, in CI), constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin with sized buffers and no dummy loads, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts with logic sized on the global route, antenna diodes before routing and new flops hung by clock arrival, their planted faults, the views of all four revisions (`make views`) with the supply stripes as pins of the abstract and the chip grid on it (`make top-grid`), releases 1.0 (run r20) and 1.1 (run r24), and the integration notes (`doc/integration.rst`).
 
-Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), each with SIGNOFF PASS in a `--record` run of its own, the clock report (skew 0.409 to 0.410 ns, insertion 2.410 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the revisions' views were not built. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
+Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the revisions' views were not built. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
 Open:
-- Pin margins: `make margin` (`scripts/margin_report/run.py`) reads sign-off's extraction of each corner with every slew and capacitance limit scaled to 85% and lists each pin over it. On r26 it listed 12 pins at the slow corner. The repair's margin rounds now find such pins, and pins over their fanout limit, on the flow's extraction and buffer them, without `repair_design` (r28). On r28 one pin is left at the slow corner: the SRAM output `u_lanes_b/u_palette_tt_0/u_macro/A_DOUT[7]` at 55.41 fF in the margin report and 54.56 fF in sign-off, of 64 fF (86.6% and 85.2%); typical and fast pass. The flow's own check did not list it, since `report_check_types -violators`, which it parses, leaves it out, while the same report without `-violators` gives it as a violation of the scaled limit; why, and why the margin report reads 0.85 fF more than sign-off, was not found. The next step is for the margin rounds to take their pins from the margin report itself. `make signoff` runs the margin report on every revision (34 steps), so its base step fails on r28's database.
-- The release run of release 2.0: one `make signoff` from an empty build at the release commit, with `--release` for all four revisions, their own checks and their views. Until it is made, release 1.1 stays the signed-off release. At commit 9aa99dd and later, the margin steps of all four revisions would fail on the pins above, so such a run would end with 30 of 34 steps at best. A release run of commit 8016c43 was started and stopped by hand during its placement, once the ECO scripts' routed round was found to stop.
-- Electrical margin: sign-off's worst capacitance on r28 is the SRAM output above, at 85.2% of its limit, and its worst slew 0.490 of 0.595 ns (82%) at `u_fetch_b/u_index_fifo/u_macro/A_ADDR[4]`; release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26.
-- Base nets near an ECO: the ECO scripts check the ECO's own nets, not the base's nets whose neighbours they reroute. On eco1 (r29) the margin report finds a second slow-corner pin beside the base's one, the SRAM output `u_signature_b/u_queue/u_macro/A_DOUT[38]` at 55.6 of 64 fF (86.9%), in the unit that eco1 changes.
+- The release run of release 2.0: one `make signoff` from an empty build at the release commit, with `--release` for all four revisions, their own checks and their views (34 steps; an estimated 3 h 30 min, since the ECO builds now take two rounds after routing, against about 2 h 45 min for release 1.1). Until it is made, release 1.1 stays the signed-off release. It has not been started at the commit of r31's records. A release run of commit 8016c43 was started and stopped by hand during its placement, once the ECO scripts' routed round was found to stop.
+- ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
+- Why `report_check_types -violators` leaves out a pin whose capacitance is a fraction of a fF over its (scaled) limit was not found. The margin rounds no longer depend on it: they look 3 points inside the margin (`REPAIR_MARGIN_GUARD`), since OpenSTA takes each load's larger capacitance and read one SRAM output of r28 1.3 points of its limit above the flow's own figure (run record r30).
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
 - The cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`).
 
