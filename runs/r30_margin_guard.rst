@@ -83,7 +83,7 @@ What was not checked
 --------------------
 
 - Why ``report_check_types -violators`` leaves out a pin whose capacitance is a fraction of a fF over its limit was not found; the guard makes the rounds independent of it.
-- Scan shift, the reset simulations, the views and the chip grid were not run on this database; the release run runs them.
+- Run outside the record on this database (commit cdc60c4): ``scripts/scan_shift/run.py`` 25 passed, 0 failed; ``scripts/reset_x/run.py`` on the routed netlist 28 passed, 0 failed; ``make views-base`` ended without error. The reset simulation of the RTL, the proofs and the chip grid were not run on it; the release run runs them all.
 
 .. figure:: pictures/r30_final.png
 

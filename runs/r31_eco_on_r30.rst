@@ -132,4 +132,4 @@ What was not met or not checked
 -------------------------------
 
 - The scripts count an antenna diode as a load against the fanout limit of eight, as the repair does, a stricter count than sign-off's, whose fanout items pass on every revision. After their two rounds, eco2 and eco12 leave ``place26371/X`` and ``u_reg_file/cmd_addr[7]$_DFF_P_/Q`` at 9 loads of 8 by that count (FLW-0811). Each split gives the new buffer's input a diode on the driver's long net, and an extra load can come back with it; a third round, or a split that counts the diode it will bring, was not tried.
-- Scan shift, the reset simulations and the views were not run on these databases; the release run runs them.
+- Run outside the records on each of the three databases (commit cdc60c4): ``scripts/scan_shift/run.py`` 25 passed, 0 failed; ``scripts/reset_x/run.py`` on the routed netlist 28 passed, 0 failed; ``make views-eco1``, ``views-eco2`` and ``views-eco12`` ended without error. The reset simulations of the revisions' RTL were not run on them; the release run runs them.
