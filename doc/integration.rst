@@ -86,7 +86,7 @@ Clocks
      - 0.711
      - 0.479
 
-The figures are mean clock arrivals after the clock pin on sign-off's extraction of the base revision of release 2.0 (run r26), from ``scripts/clock_report.tcl``. The rebuilt bases of runs r28 and r30, whose tree is the same, give every mean within 1 ps of these. The clock tree of release 2.0 is new, so they differ from release 1.1's by up to 0.14 ns (release 1.1, slow corner: 2.116 ns for every ``clk_core`` register, 2.109, 2.148, 2.164 and 2.067 ns for the four interfaces, 1.115 ns for ``clk_reg``). The ECO revisions change no clock tree cell, and a new flop joins an existing leaf net, so the clock report gives them means within 1 ps of the base's.
+The figures are mean clock arrivals after the clock pin on sign-off's extraction of the base revision of release 2.0 (run r26), from ``scripts/clock_report.tcl``. The rebuilt bases of runs r28 and r30, and of the release run of release 2.0 (r32), whose tree is the same, give every mean within 1 ps of these. The clock tree of release 2.0 is new, so they differ from release 1.1's by up to 0.14 ns (release 1.1, slow corner: 2.116 ns for every ``clk_core`` register, 2.109, 2.148, 2.164 and 2.067 ns for the four interfaces, 1.115 ns for ``clk_reg``). The ECO revisions change no clock tree cell, and a new flop joins an existing leaf net, so the clock report gives them means within 1 ps of the base's.
 
 Pins
 ----
@@ -98,7 +98,7 @@ Power
 
 The block's supply pins are its TopMetal1 stripes, 2.2 um wide over the full height of the block, at a pitch of 75.6 um for each net: 37 VDD stripes centred at x = 61.48 um + 75.6 um k and 38 VSS stripes at x = 23.68 um + 75.6 um k. The chip's TopMetal2 grid lands on them, and the block draws nothing on TopMetal2. Static IR drop inside the block is analysed with feed points where the chip's TopMetal2 straps are assumed to cross those stripes. The straps are assumed horizontal, at a pitch of 150 um for each net, with VDD straps at y = 75 um + 150 um k and VSS straps at y = 150 um + 150 um k from the block's origin. A chip grid with a wider pitch must be analysed again. The chip's own drop down to TopMetal2 adds to the block's, so the 2% limit per rail is shared between the two levels. The block takes 0.5% of it (6 mV of the 1.2 V supply) and leaves 1.5% (18 mV) to the chip's grid down to the TopMetal2 straps. Sign-off's static analysis of the block at the feed points above is well inside that share (see the README for the figure of each run).
 
-Sign-off's power on the workload run at the typical corner, release 2.0's record runs (r30, r31), rounded to 0.01 mW:
+Sign-off's power on the workload run at the typical corner, release 2.0's record runs (r30, r31), rounded to 0.01 mW; the release run r32 gave the same figure in every column:
 
 .. list-table::
    :header-rows: 1

@@ -353,4 +353,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - margin report passes at every corner on each; sign-off counts 127, 32 and 32 changed cells
      - :doc:`r31_eco_on_r30`
 
+   * - r32
+     - eea3814, empty build (release 2.0)
+     - ``make signoff``: base, eco1, eco2 and eco12 to GDS, sign-off with ``--release``, own checks with the clock and margin reports on each, views, chip grid
+     - +0.392 (all four), sign-off
+     - 0
+     - +0.051 (base, eco2), +0.055 (eco1, eco12), sign-off
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS for all four, 34 of 34 steps, planted faults 2 of 2, 2 of 2 and 4 of 4
+     - every figure of ``runs/signoff.csv`` equal to r30's and r31's to six digits; clock power 24.31 to 24.36 mW, skew 0.409 to 0.410 ns; 3 h 51 min
+     - :doc:`r32_release`
+
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -2,19 +2,19 @@
 
 A dual-path display scanout lockstep checker for a 130 nm automotive instrument-cluster display controller, in IHP SG13G2. It scans out one 2880 x 1080, 60 Hz panel at two pixels per 118.8 MHz core cycle. Path A fetches a base layer and two indexed layers over AXI, blends them and drives the panel. Path B, a second fetch-and-blend path of different design, renders every line again 1 to 8 lines later. Both reduce each line to CRC-32 signatures, and the checker logs the layer, lane and line of the first mismatch on the fault outputs. The block is flat, with 16 SRAM macros.
 
-![routed layout, run r30](runs/pictures/r30_final.png)
+![routed layout, runs r30 and r32](runs/pictures/r30_final.png)
 
-The routed layout of run r30, the base revision of release 2.0 with its margin rounds: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue.
+The routed layout of the base revision of release 2.0, rendered from run r30's GDS; the release run r32 rendered the same picture byte for byte: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue.
 
-**Release 2.0 is in progress.** Its base revision, rebuilt from synthesis with the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction, gives SIGNOFF PASS in the `--record` run r30 (files of commit b6a8728), with the clock network at 24.35 mW against 40.6 mW in release 1.1 and skew of 0.409 ns against 0.589 ns. eco1, eco2 and eco12, rebuilt on it by their scripts (files of commit e74ec44), give SIGNOFF PASS each in their `--record` runs (r31), with every ECO net within the global route's margins after routing. The project's pin margin report passes at every corner on all four revisions (r30, r31), for the first time in release 2.0. The release run, one `make signoff` from an empty build with `--release` for all four revisions, their own checks and their views, has not been made, so release 2.0 is not yet signed off. The items still open are listed below. `tb/pending` is empty.
+**Release 2.0 is signed off: run r32 at commit eea3814.** One `make signoff` from a fresh clone with an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision (scan shift, both reset simulations, the clock report and the pin margin report; for the base also the checker proof, the floorplan check and the chip grid) and wrote the views of all four, 34 steps of 34, in 3 h 51 min (`runs/r32_release.rst`). Its base has the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction: the clock network takes 24.35 mW against 40.6 mW in release 1.1, and skew is 0.409 ns against 0.589 ns. eco1, eco2 and eco12 are rebuilt on it by their scripts, with every ECO net within the global route's margins after routing. Every figure of r32 that `runs/signoff.csv` holds equals that of the records r30 (base) and r31 (revisions) to the record's six digits. The items still open are listed below. `tb/pending` is empty.
 
-The last signed-off release is **release 1.1**, run r24 at commit 074a3c0: one `make signoff` from an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision and wrote the views of all four, 30 steps of 30. Release 1.0 is run r20 at commit e3ad086. Either is rebuilt from a clean checkout of its commit with `make signoff` (about 2 h 45 min).
+The releases before it stay buildable: **release 1.1** is run r24 at commit 074a3c0 (30 steps of 30, 2 h 44 min) and release 1.0 is run r20 at commit e3ad086. Each release is rebuilt from a clean checkout of its commit with `make signoff` (release 2.0 about 3 h 50 min on this machine, 1.1 and 1.0 about 2 h 45 min).
 
 | Release | Commit | Run | What it changed |
 |---|---|---|---|
 | 1.0 | e3ad086 | r20 | base, eco1 and eco2 |
 | 1.1 | 074a3c0 | r24 | eco12 added; ECO logic sized and diodes placed before routing; the clock report on every revision; supply stripes as pins of the abstract. The base's databases are release 1.0's byte for byte |
-| 2.0 (not yet released) | 1d319be and later | r26 to r31 (records) | a new clock tree for power and skew margin, so new masks on every layer of the base; a repair round on the routed extraction; ECO cells sized on the global route, new flops hung by clock arrival; DR-33 closed |
+| 2.0 | eea3814 | r32 (records r26 to r31) | a new clock tree for power and skew margin, so new masks on every layer of the base (clock power 24.35 mW against 40.60, skew 0.409 ns against 0.589); margin rounds of the repair on the routed extraction, so that every pin is within 85% of its slew and capacitance limits; ECO cells sized on the global route, new flops hung by clock arrival, a margin round after routing in the ECO scripts; the pin margin report on every revision; DR-33 closed. The testbench is locked as it stood at release 1.1, so the power figures compare |
 
 ## RTL freeze
 
@@ -22,7 +22,7 @@ The RTL is frozen at commit 06bd796, with one later change that alters no logic:
 
 ## Targets
 
-Figures of the base revision from record run r30 (files of commit b6a8728): sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` and pin margins from `make margin`, each on sign-off's extraction of each corner, and release 1.1's (r24) beside them. Where a figure of r30 is not given, it is r26's (files of commit 1d319be), whose flow r30 repeats up to the repair.
+Figures of the base revision from record run r30 (files of commit b6a8728), which the release run r32 (commit eea3814) gave again: sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` and pin margins from `make margin`, each on sign-off's extraction of each corner, and release 1.1's (r24) beside them. Where a figure of r30 is not given, it is r26's (files of commit 1d319be), whose flow r30 repeats up to the repair.
 
 | Target | Limit | r30 | Release 1.1 (r24) | Source |
 |---|---|---|---|---|
@@ -75,7 +75,7 @@ The scripts size each new cell on the global route's parasitics with the global 
 
 Each configuration plants faults in the change, which the revision's bench must catch, because sign-off's mutant draw puts none of its 50 mutants in the changed logic: two for eco1 and for eco2, and all four for eco12 (`tests/cases/README.md`). Sign-off allows twelve bench runs, so eco12's bench runs eco2's `queue_flag` test and then, after a reset of both domains, eco1's `telltale` test in one run (`+test=queue_flag +next=telltale`).
 
-The figures are those of the record run r31 on r30's base (files of commit e74ec44). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
+The figures are those of the record run r31 on r30's base (files of commit e74ec44); the release run r32 gave the same sign-off figures, clock reports and margin reports. The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
 
 | Figure | eco1 | eco2 | eco12 |
 |---|---|---|---|
@@ -101,13 +101,12 @@ The figures are those of the record run r31 on r30's base (files of commit e74ec
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`) with the sections of the two late changes and of the part with both, the plan with its sizes, the derived SRAM clock lead and the clock tree of release 2.0 (`doc/plan.rst`), the review table with the review of both late changes and of the combined specification (`doc/design_review.rst`, every finding closed), the reference model with its proofs and a revision option, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target, locked with release 2.0's work), the read managers' unit benches, coverage and mutation testing in CI, the proof of the signature queues at a full queue (`make queue-formal`, in CI), constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin with sized buffers and no dummy loads, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts with logic sized on the global route, antenna diodes before routing and new flops hung by clock arrival, their planted faults, the views of all four revisions (`make views`) with the supply stripes as pins of the abstract and the chip grid on it (`make top-grid`), releases 1.0 (run r20) and 1.1 (run r24), and the integration notes (`doc/integration.rst`).
+Closed: the specification (`doc/interface.rst`) with the sections of the two late changes and of the part with both, the plan with its sizes, the derived SRAM clock lead and the clock tree of release 2.0 (`doc/plan.rst`), the review table with the review of both late changes and of the combined specification (`doc/design_review.rst`, every finding closed), the reference model with its proofs and a revision option, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target, locked with release 2.0's work), the read managers' unit benches, coverage and mutation testing in CI, the proof of the signature queues at a full queue (`make queue-formal`, in CI), constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin with sized buffers and no dummy loads, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts with logic sized on the global route, antenna diodes before routing and new flops hung by clock arrival, their planted faults, the views of all four revisions (`make views`) with the supply stripes as pins of the abstract and the chip grid on it (`make top-grid`), releases 1.0 (run r20), 1.1 (run r24) and 2.0 (run r32), and the integration notes (`doc/integration.rst`).
 
-Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the views of all four revisions build from r30's and r31's databases (the chip grid was not run on them). DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
+Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, and then the release run r32 of all four (34 of 34 steps), the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the views of all four revisions build from r30's and r31's databases, and again in the release run r32, which also ran the chip grid on the base's new abstract and passed. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
 Open:
-- The release run of release 2.0: one `make signoff` from an empty build at the release commit, with `--release` for all four revisions, their own checks and their views (34 steps; an estimated 3 h 30 min, since the ECO builds now take two rounds after routing, against about 2 h 45 min for release 1.1). Until it is made, release 1.1 stays the signed-off release. It has not been started at the commit of r31's records. On r30's and r31's databases, scan shift (25 of 25 each), the reset simulation of each routed netlist (28 of 28 each) and the views of all four revisions were run outside a release, and passed. A release run of commit 8016c43 was started and stopped by hand during its placement, once the ECO scripts' routed round was found to stop.
-- ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
+- ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
 - Why `report_check_types -violators` leaves out a pin whose capacitance is a fraction of a fF over its (scaled) limit was not found. The margin rounds no longer depend on it: they look 3 points inside the margin (`REPAIR_MARGIN_GUARD`), since OpenSTA takes each load's larger capacitance and read one SRAM output of r28 1.3 points of its limit above the flow's own figure (run record r30).
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
 - The cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`).
@@ -140,7 +139,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final` | the flow into `build/flow`, each stage rerun when the content of its inputs changes. `route` trims the tree on the global-route parasitics before the detailed router, and `repair` mends hold, slew, capacitance and clock pin slew on the routed database with its own extraction at every corner, then in up to three margin rounds buffers every pin within 85% of its slew or capacitance limit, or over its fanout limit, on that extraction (`flow/margin_pins.tcl`) |
-| `make signoff` | the release run: the base's flow to GDS, then beside its `signoff run --release` and own checks the builds of eco1 and eco2, and of eco12 once eco1's has passed, then each revision's sign-off, clock report, scan shift and reset simulations, and the views of all four with the chip grid on the base's abstract; a summary of 30 steps in `build/signoff_all/summary.txt` (2 h 44 min in r24, outside CI). A release is rebuilt by the same target on a clean checkout of its commit |
+| `make signoff` | the release run: the base's flow to GDS, then beside its `signoff run --release` and own checks the builds of eco1 and eco2, and of eco12 once eco1's has passed, then each revision's sign-off, clock report, scan shift and reset simulations, and the views of all four with the chip grid on the base's abstract; and the pin margin report on each revision; a summary of 34 steps in `build/signoff_all/summary.txt` (3 h 51 min in r32, outside CI). A release is rebuilt by the same target on a clean checkout of its commit |
 | `make unit` | the read managers' unit benches at the late-word limits, in CI with `make unit-bad` |
 | `make scan-shift`, `reset-x`, `reset-x-netlist`, `formal`, `queue-formal` | scan shift through every chain, the four-state reset simulation of the RTL and of a routed netlist (`NETLIST=`), the checker proof, the signature queues' proof at a full queue (the RTL reset simulation and both proofs run in CI with their bad inputs) |
 | `make early` | `signoff run --early` on the placed database |
@@ -152,7 +151,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make eco1`, `make eco2`, `make eco12` | each late change as an ECO on a copy of the base's final database, finished as the flow variant of its name, judged by `signoff run signoff/scanout_lockstep.toml -D rev=eco1` (or `eco2`, `eco12`). The revision's synthesis keeps the base's netlist of every module whose file the patch leaves alone (`eco/keep_modules.py`). `make eco12` makes `eco1` first and runs eco2's script on a copy of eco1's final database, and its synthesis keeps eco1's netlist of every module that eco2's patch leaves alone |
 | `make -f eco/eco.mk eco-src`, `eco-sim` (`ECO_REV=eco1`, `eco2` or `eco12`) | the late changes' patches applied to a copy of the sources under `build/eco`, and the bench on it. eco12 applies the patches that `eco/eco12/series` names, both revisions' own and a merge of the bench |
 
-Thread counts are pinned, because the placer's and the routers' results change with them: 8 threads up to placement, 7 from the clock tree to the finish and 4 for each ECO (`FLOW_THREADS_PLACE`, `FLOW_THREADS`, `ECO_THREADS`), the counts of the runs that closed each part (r10, r14, r15). At these counts the release runs r18 and r20, from clean checkouts on another machine, gave every database of r14 and r15 again byte for byte, from placement to the finished ECO revisions, and r24 gave the base's databases again and each ECO revision's database of its record run (r22, r23).
+Thread counts are pinned, because the placer's and the routers' results change with them: 8 threads up to placement, 7 from the clock tree to the finish and 4 for each ECO (`FLOW_THREADS_PLACE`, `FLOW_THREADS`, `ECO_THREADS`), the counts of the runs that closed each part (r10, r14, r15). At these counts the release runs r18 and r20, from clean checkouts on another machine, gave every database of r14 and r15 again byte for byte, from placement to the finished ECO revisions, and r24 gave the base's databases again and each ECO revision's database of its record run (r22, r23). r32 gave r24's placed database again; r30 and r31 kept no digests of their databases, so r32 is compared with them by its figures, which are equal, and by the layout picture, which is the same file.
 
 `build/` holds every generated file and is not committed.
 
