@@ -95,7 +95,7 @@ Each output pixel is the blend of the three layers at its position. For each col
 * ``m.c = blend(graphics.c, graphics.alpha, base.c)``
 * ``out.c = blend(telltale.c, telltale.alpha, m.c)``
 
-The base pixel of line ``y``, column ``x`` is the 32-bit little-endian word at ``BASE_ADDR + y * BASE_STRIDE + 4 * x`` (blue 7:0, green 15:8, red 23:16, alpha 31:24). Its alpha is not used. The graphics and telltale pixels are palette entries of the same layout, selected by the byte at ``GFX_ADDR + y * GFX_STRIDE + x`` and ``TT_ADDR + y * TT_STRIDE + x``. Each path has its own copy of both palettes. A disabled base layer gives word 0, and a disabled indexed layer gives palette output 0.
+The base pixel of line ``y``, column ``x`` is the 32-bit little-endian word at ``BASE_ADDR + y * BASE_STRIDE + 4 * x`` (blue 7:0, green 15:8, red 23:16, alpha 31:24). Its alpha is not used. The graphics and telltale pixels are palette entries of the same layout, selected by the byte at ``GFX_ADDR + y * GFX_STRIDE + x`` and ``TT_ADDR + y * TT_STRIDE + x``. Addresses wrap at 2^32. Each path has its own copy of both palettes. A disabled base layer gives word 0, and a disabled indexed layer gives palette output 0.
 
 Signatures and line records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +121,7 @@ Each path computes eight CRC-32 signatures per active line, four for the even pi
      - 3
      - blue, green, red of the blended pixel
 
-At the end of each line a path stores a record of four 64-bit words in its signature queue (256 x 64, 64 records). Word ``k`` holds layer ``k``, with the even-phase signature in bits 31:0 and the odd-phase one in bits 63:32.
+At the end of each line a path stores a record of four 64-bit words in its signature queue (256 x 64, 64 records). Word ``k`` holds layer ``k``, with the even-phase signature in bits 31:0 and the odd-phase one in bits 63:32. A line that a disable cuts in its active part ends there and writes its record.
 
 Checking
 ~~~~~~~~
@@ -137,19 +137,21 @@ Check latency is counted from the cycle in which path B's output CRC takes the l
 Starting path B
 ~~~~~~~~~~~~~~~
 
-Path B can be enabled only while path A is enabled. When ``CTRL.B_EN`` is set, ``TRAIL`` is taken, and the next frame whose first request path A's read manager issues becomes path B's first frame. Path B's read manager starts on that frame at once. Path A's queue is flushed when path A's raster starts that frame, before line 0's record is written. Path B's raster starts that frame ``TRAIL`` lines later, and from then on the checker runs. Until then no record is compared. With path B disabled nothing reads path A's queue, so it fills after 64 lines and then drops records. Disabling path B stops the checker at once.
+Path B can be enabled only while path A is enabled. When ``CTRL.B_EN`` is set, ``TRAIL`` is taken, and the next frame that path A's read manager begins becomes path B's first frame. Path B's read manager starts on that frame at once. Path A's queue is flushed when path A's raster starts that frame, before line 0's record is written. Disabling path B before then cancels the flush. Path B's raster starts that frame ``TRAIL`` lines later, and from then on the checker runs. Until then no record is compared. With path B disabled nothing reads path A's queue, so it fills after 64 lines and then drops records. Disabling path B stops the checker at once.
 
 Settings
 ~~~~~~~~
 
-The frame settings (``H_ACTIVE``, ``V_ACTIVE``, ``LAYER_EN`` and the six address and stride registers) are written into a pending set, and software writes ``COMMIT.GO`` when the set is complete. Path A's read manager takes the pending set when it issues the first request of a frame and ``COMMIT.GO`` is set, and taking it clears the bit. Without ``COMMIT.GO`` the frame repeats the previous frame's settings. The first frame after ``CTRL.A_EN`` is set always takes the pending set. In the same cycle, a second copy of the pending set is loaded for path B. Path B's read manager takes that copy when it issues the first request of the same frame, so path B renders each frame with exactly the settings path A used, and no fault in path A's copy can reach path B. Path A's read manager never waits for path B. A copy that path B has not taken when path A begins its next frame is replaced by that frame's copy. Each path's lanes take their read manager's settings when they start the frame.
+The frame settings (``H_ACTIVE``, ``V_ACTIVE``, ``LAYER_EN`` and the six address and stride registers) are written into a pending set, and software writes ``COMMIT.GO`` when the set is complete. Path A's read manager takes the pending set when it begins a frame and ``COMMIT.GO`` is set, and taking it clears the bit. Without ``COMMIT.GO`` the frame repeats the previous frame's settings. The first frame after ``CTRL.A_EN`` is set always takes the pending set. In the same cycle, a second copy of the pending set is loaded for path B. Path B's read manager takes that copy when it begins the same frame, so path B renders each frame with exactly the settings path A used, and no fault in path A's copy can reach path B. Path A's read manager never waits for path B. A copy that path B has not taken when path A begins its next frame is replaced by that frame's copy. Each path's lanes take their read manager's settings when they start the frame.
 
-The raster registers (``H_TOTAL``, ``HSYNC``, ``V_TOTAL``, ``VSYNC``) are taken when ``CTRL.A_EN`` is set and are not used while the raster runs. ``TRAIL`` is taken when ``CTRL.B_EN`` is set.
+The raster registers (``H_TOTAL``, ``HSYNC``, ``V_TOTAL``, ``VSYNC``) are taken when ``CTRL.A_EN`` takes effect, after ``A_IDLE`` where the enable was held, and are not used while the raster runs. ``TRAIL`` is taken when ``CTRL.B_EN`` is set.
 
 A setting is refused, and ``STATUS.CFG_ERR`` set, when
 
 * ``COMMIT.GO`` or ``CTRL.A_EN`` is written to 1 while ``H_ACTIVE`` is 0, ``V_ACTIVE`` is 0, ``H_ACTIVE / 2 + 32 > H_TOTAL`` or ``V_ACTIVE >= V_TOTAL`` (the bit stays 0),
-* ``CTRL.B_EN`` is written to 1 while path A is disabled, ``TRAIL`` is outside 1 to 8, or ``TRAIL >= V_TOTAL`` (``B_EN`` stays 0). Path A counts as enabled when the same write sets ``A_EN``, so writing 3 enables both paths.
+* ``CTRL.B_EN`` is written to 1 while path A is disabled, ``TRAIL`` is outside 1 to 8, or ``TRAIL >= V_TOTAL`` (``B_EN`` stays 0). Path A counts as enabled when the same write sets ``A_EN`` and as disabled when it clears ``A_EN``, so writing 3 enables both paths.
+
+A write of 1 to ``COMMIT.GO`` while ``GO`` is set, or to an enable that is already set, has no effect and is not checked.
 
 The checks apply to the register values at the time of the write. A setting written while an enable is held for ``A_IDLE`` is not checked again.
 
@@ -158,9 +160,9 @@ The shortest legal line has ``H_ACTIVE`` = 16 and ``H_TOTAL`` = 40. The shortest
 Fetch
 ~~~~~
 
-Each read manager issues INCR bursts of 16-byte beats (``arlen`` = beats - 1) with power-of-two lengths of at most 16 beats, which never cross a 4 KB boundary. Path A fetches base lines in bursts of up to 16 beats and indexed lines in bursts of up to 4 beats, and path B in bursts of up to 8 and 4. Each read manager fetches a line of a layer in address order, and each burst is the largest power of two that is no larger than the path's limit for that layer and no larger than the beats left in the line. The order among the three layers follows the credits and is not specified further. Both paths read the same addresses for the same frame. A read manager runs up to 1,024 pixels ahead of its lanes, and issues a frame's first request only after its lanes have started the previous frame. An ``RRESP`` other than OKAY sets ``STATUS.A_AXI_ERR`` or ``B_AXI_ERR``, and the beat's data is used as it is.
+Each read manager issues INCR bursts of 16-byte beats (``arlen`` = beats - 1) with power-of-two lengths of at most 16 beats, which never cross a 4 KB boundary. Path A fetches base lines in bursts of up to 16 beats and indexed lines in bursts of up to 4 beats, and path B in bursts of up to 8 and 4. Each read manager fetches a line of a layer in address order, and each burst is the largest power of two that is no larger than the path's limit for that layer and no larger than the beats left in the line. The order among the three layers follows the credits and is not specified further. Both paths read the same addresses for the same frame. A read manager begins a frame once it has issued every request of the previous frame and its lanes have started that frame, or at once for the first frame after an enable or a resynchronisation. It takes the frame's settings as it begins, and the frame's first request follows when FIFO space allows. A frame without an enabled layer begins in the same way and issues no request. Each FIFO holds 1,024 pixels of its layer, and a read manager fetches each layer up to that far ahead of its lanes' reads of that layer, into the next frame as well. An ``RRESP`` other than OKAY sets ``STATUS.A_AXI_ERR`` or ``B_AXI_ERR``, and the beat's data is used as it is. The bit is set three cycles after the beat's handshake, also when its data is discarded.
 
-A read manager starts a frame's requests only when its lanes have started the previous frame, so a frame period (``H_TOTAL * V_TOTAL`` cycles) shorter than the read latency leaves the first pixels of every frame without data.
+A frame period (``H_TOTAL * V_TOTAL`` cycles) shorter than the read latency therefore leaves the first pixels of every frame without data.
 
 A pixel whose FIFO word has not arrived in time is taken as transparent black (base word 0, palette output 0), and sets ``STATUS.A_UNDERFLOW`` or ``B_UNDERFLOW``. The late words are discarded when they arrive, so the next line starts aligned. A stream can owe at most 65,535 late words in path A and 2,047 in path B. A path whose stream owes more resynchronises at once, as described below. At 2,880 pixels per line, 1,800 cycles per line and up to 400 cycles of read latency, a path takes 2.0 pixels per cycle from its FIFOs with no underflow.
 
@@ -173,7 +175,7 @@ Disabling path A stops both paths. A disabled path issues no new request, finish
 Register port
 -------------
 
-The register port is a four-phase handshake on ``clk_reg``. The manager raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read. The manager then drops ``reg_req``, and the block drops ``reg_ack``. The inputs must stay stable until ``reg_ack`` is high. ``reg_rdata`` is 0 while ``reg_ack`` is low.
+The register port is a four-phase handshake on ``clk_reg``. The manager raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read. The manager then drops ``reg_req``, and the block drops ``reg_ack``. The inputs must stay stable until ``reg_ack`` is high. ``reg_rdata`` is 0 while ``reg_ack`` is low. Every write acknowledges with ``reg_rdata`` = 0.
 
 An access to a register takes about six ``clk_reg`` cycles. A palette access waits for a cycle in which its path's lanes do not read that palette (horizontal or vertical blanking, or the layer disabled) and completes within one line. Unmapped addresses read 0 and ignore writes. Reserved bits read 0.
 
@@ -195,7 +197,7 @@ Addresses are word addresses. RW is read and write, W1C write 1 to clear, RO rea
      - ``CTRL``
      - 0 ``A_EN`` RW, 1 ``B_EN`` RW
      - 0
-     - Path A (scanout) and path B (checking) enables. Clearing ``A_EN`` also clears ``B_EN``.
+     - Path A (scanout) and path B (checking) enables. Clearing ``A_EN`` also clears ``B_EN``. Reads back as written, also while an enable is held for ``A_IDLE`` or ``B_IDLE``.
    * - 0x001
      - ``COMMIT``
      - 0 ``GO``
@@ -205,17 +207,17 @@ Addresses are word addresses. RW is read and write, W1C write 1 to clear, RO rea
      - ``STATUS``
      - 0 ``A_UNDERFLOW``, 1 ``B_UNDERFLOW``, 2 ``A_AXI_ERR``, 3 ``B_AXI_ERR``, 4 ``CFG_ERR``, 5 ``PEND_ERR`` (all W1C); 8 reserved; 16 ``A_RUN``, 17 ``B_CHECK``, 18 ``A_IDLE``, 19 ``B_IDLE`` (RO)
      - 0x000C0000
-     - Sticky error bits and state. ``PEND_ERR`` is set by a write to the pending set that was dropped because ``COMMIT.GO`` was set. ``A_RUN`` is set while path A's raster runs, ``B_CHECK`` while the checker runs.
+     - Sticky error bits and state. ``PEND_ERR`` is set by a write to the pending set that was dropped because ``COMMIT.GO`` was set. ``A_RUN`` is set while path A's raster runs, ``B_CHECK`` while the checker runs. ``B_IDLE`` falls when path B's read manager starts on its first frame.
    * - 0x003
      - ``IRQ_EN``
      - 0 to 5 as ``STATUS``; 8 reserved; 16 ``FAULT``
      - 0
-     - ``fault_irq`` is high while any ``STATUS`` bit 0 to 5 and its enable are both set, or ``fault_valid`` and ``FAULT`` are.
+     - ``fault_irq`` is high while any ``STATUS`` bit 0 to 5 and its enable are both set, or ``fault_valid`` and ``FAULT`` are. ``fault_irq`` follows these bits one cycle later.
    * - 0x004
      - ``FAULT``
      - 0 ``VALID`` W1C, 1 ``PAIR``, 3:2 ``LAYER``, 4 ``LANE``, 26:16 ``LINE``, 31 ``OVERRUN`` W1C
      - 0
-     - The fault log, as driven on the ``fault_`` outputs. Writing 1 to bit 0 clears the log (every field of it), and 1 to bit 31 clears ``OVERRUN``.
+     - The fault log, as driven on the ``fault_`` outputs. Writing 1 to bit 0 clears bits 26:0, and 1 to bit 31 clears ``OVERRUN``.
    * - 0x008
      - ``TRAIL``
      - 3:0
@@ -297,7 +299,7 @@ Addresses are word addresses. RW is read and write, W1C write 1 to clear, RO rea
      - undefined
      - Path B telltale palette.
 
-A palette write goes to both lane copies of that layer in the same cycle. A palette read returns lane 0's copy. A write acknowledges with ``reg_rdata`` = 0.
+A palette write goes to both lane copies of that layer in the same cycle. A palette read returns lane 0's copy.
 
 With the top's parameter ``LAYERS`` = 2 the graphics layer is removed: ``LAYER_EN`` bit 1 reads 0 (reset value 0x5), the graphics palettes are unmapped, and record word 1 is 0 in both paths.
 
@@ -418,7 +420,7 @@ Registers in eco2
      - ``IRQ_EN``
      - 0 to 5 and 8 as ``STATUS``; 16 ``FAULT``
      - 0
-     - ``fault_irq`` is high while any ``STATUS`` bit 0 to 5 or 8 and its enable are both set, or ``fault_valid`` and ``FAULT`` are.
+     - ``fault_irq`` is high while any ``STATUS`` bit 0 to 5 or 8 and its enable are both set, or ``fault_valid`` and ``FAULT`` are. ``fault_irq`` follows these bits one cycle later.
 
 Bits 7:6 and 15:9 of both registers stay reserved and read 0. A write to ``IRQ_EN`` sets every enable from its data, so bit 8 must be written with the others.
 
