@@ -163,11 +163,13 @@ module lanes_a
   assign index_arrival = index_delay[2];
   assign arrival_half  = half_delay[2];
 
+  // the read manager flushes its fifos as soon as the path is disabled, while takes are still in the
+  // pipeline, so a miss is not counted once the raster has stopped. Those pixels never reach the pins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       underflow <= 1'b0;
     end else begin
-      underflow <= (base_arrival && (base_present != 2'b11)) || (index_arrival && !index_present);
+      underflow <= run && ((base_arrival && (base_present != 2'b11)) || (index_arrival && !index_present));
     end
   end
 

@@ -305,9 +305,11 @@ module lanes_b
   assign gfx_missing = active_pipe[4] && !odd_pipe[4] && gfx_on && !index_present;
   assign tt_missing = active_pipe[5] && !odd_pipe[5] && tt_on && !index_present;
 
+  // the read manager flushes its fifos as soon as the path is disabled, while takes are still in the
+  // pipeline, so a miss is not counted once the raster has stopped. The checker has stopped by then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) underflow <= 1'b0;
-    else underflow <= base_missing || gfx_missing || tt_missing;
+    else underflow <= run && (base_missing || gfx_missing || tt_missing);
   end
 
   // layer words held for the signatures
