@@ -1,6 +1,7 @@
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
 
   // register port
@@ -37,18 +38,24 @@ module reg_port (
   logic       load_pending;
   logic       capture;
   logic       finish;
+  logic       crossing_rst_n;
+
+  // the core's reset holds the handshake synchronisers clear. core_rst_n rises two edges
+  // after rst_core_n, so the first acknowledge sample after a core reset is taken after
+  // the reset has cleared core_ack, and an acknowledge from before it never gets through
+  assign crossing_rst_n = rst_n && core_rst_n;
 
   // synchronisers
   sync_bit u_sync_ack (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (crossing_rst_n),
     .data_in  (core_ack),
     .data_out (ack_sync)
   );
 
   sync_bit u_sync_busy (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (crossing_rst_n),
     .data_in  (core_busy),
     .data_out (busy_sync)
   );
@@ -74,7 +81,6 @@ module reg_port (
     if (!rst_n) begin
       state        <= IDLE;
       load_pending <= 1'b0;
-      core_req     <= 1'b0;
       reg_ack      <= 1'b0;
     end else begin
       load_pending <= accept;
@@ -82,8 +88,7 @@ module reg_port (
       unique case (state)
         IDLE: begin
           if (load_pending) begin
-            core_req <= 1'b1;
-            state    <= WAIT_ACK;
+            state <= WAIT_ACK;
           end
         end
         WAIT_ACK: begin
@@ -94,8 +99,7 @@ module reg_port (
         end
         WAIT_RELEASE: begin
           if (!reg_req) begin
-            core_req <= 1'b0;
-            state    <= WAIT_ACK_LOW;
+            state <= WAIT_ACK_LOW;
           end
         end
         WAIT_ACK_LOW: begin
@@ -106,6 +110,18 @@ module reg_port (
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // a core reset drops the request, which rises again after it while the access waits,
+  // so the core performs that access once more; an acknowledged access is not repeated
+  always_ff @(posedge clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      core_req <= 1'b0;
+    end else if (load_pending || state == WAIT_ACK) begin
+      core_req <= 1'b1;
+    end else if (state == WAIT_RELEASE && !reg_req) begin
+      core_req <= 1'b0;
     end
   end
 

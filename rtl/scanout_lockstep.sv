@@ -62,6 +62,7 @@ module scanout_lockstep #(
   // resets
   logic rst_n;
   logic reg_rst_n;
+  logic reg_core_rst_n;
 
   reset_sync u_reset_sync_core (
     .clk       (clk_core),
@@ -75,6 +76,14 @@ module scanout_lockstep #(
     .rst_in_n  (rst_reg_n),
     .test_mode (test_mode),
     .rst_out_n (reg_rst_n)
+  );
+
+  // the core's reset as the register port sees it
+  reset_sync u_reset_sync_core_reg (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (reg_core_rst_n)
   );
 
   // scan chains are stitched in layout
@@ -95,6 +104,7 @@ module scanout_lockstep #(
   reg_port u_reg_port (
     .clk        (clk_reg),
     .rst_n      (reg_rst_n),
+    .core_rst_n (reg_core_rst_n),
     .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
