@@ -36,9 +36,11 @@ module reg_file #(
   output logic        a_cfg_in_valid,
   output logic        a_frame_hold,
   input  logic        a_frame_begin,
+  input  logic        a_frame_start,
   output scanout_pkg::frame_cfg_t b_cfg_in,
   output logic        b_frame_hold,
-  input  logic        b_frame_begin,
+  input  logic        b_first_frame,
+  input  logic        b_frame_start,
 
   // status pulses
   input  logic        a_underflow,
@@ -385,32 +387,59 @@ module reg_file #(
 
   assign a_cfg_in = pending;
 
-  // path B snapshot and its handover flag
-  logic snapshot_clk;
-  logic snapshot_new;
+  // path B's settings. begun_cfg follows path A's read manager and loads from the pending set,
+  // as path A's own copy does. shown_cfg holds the set of the frame that path A's lanes have
+  // started until path B's lanes start it too. Path A's lanes never start another frame before
+  // that, because TRAIL < V_TOTAL, so two sets are enough.
+  frame_cfg_t begun_cfg;
+  frame_cfg_t shown_cfg;
+  logic       begun_clk;
+  logic       shown_clk;
+  logic       a_begun;
+  logic       shown_waiting;
 
-  clock_gate u_gate_snapshot (
+  clock_gate u_gate_begun (
     .clk         (clk),
     .enable      (a_load),
     .test_enable (scan_en),
-    .gated_clk   (snapshot_clk)
+    .gated_clk   (begun_clk)
   );
 
-  always_ff @(posedge snapshot_clk) begin
-    b_cfg_in <= pending;
+  always_ff @(posedge begun_clk) begin
+    begun_cfg <= pending;
   end
 
+  clock_gate u_gate_shown (
+    .clk         (clk),
+    .enable      (a_frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (shown_clk)
+  );
+
+  always_ff @(posedge shown_clk) begin
+    shown_cfg <= begun_cfg;
+  end
+
+  // a frame that path A's read manager begins in the cycle its lanes start the frame before is
+  // abandoned and begun again, and a frame that it drops is shown with the set it took last.
+  // Only frames that path B's raster will start are kept for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_new <= 1'b0;
+      a_begun       <= 1'b0;
+      shown_waiting <= 1'b0;
     end else begin
-      snapshot_new <= b_enable && (a_frame_begin || (snapshot_new && !b_frame_begin));
+      a_begun       <= a_enable && !a_frame_start && (a_begun || a_frame_begin);
+      shown_waiting <= b_enable && ((a_frame_start && (b_first_frame || checking)) || (shown_waiting && !b_frame_start));
     end
   end
 
-  // path a never waits for path b, so a stall on port b stays off the pins
+  // path B's read manager takes the set of the frame after the one its lanes show. The hold at
+  // path A's frame start keeps it off a frame that path A began one cycle earlier, which path B's
+  // raster skips when that begin started path B. Path A never waits for path B, so a stall on
+  // port B stays off the pins.
+  assign b_cfg_in     = shown_waiting ? shown_cfg : begun_cfg;
+  assign b_frame_hold = a_frame_start || (!shown_waiting && !a_begun);
   assign a_frame_hold = 1'b0;
-  assign b_frame_hold = !snapshot_new;
 
   // raster settings
   logic h_total_clk;
@@ -656,5 +685,6 @@ module reg_file #(
   assert property (@(posedge clk) !(pal_a_req && pal_b_req));
   assert property (@(posedge clk) !b_enable || a_enable);
   assert property (@(posedge clk) !core_ack || core_busy);
+  assert property (@(posedge clk) !(a_frame_start && shown_waiting && !b_frame_start));
 
 endmodule

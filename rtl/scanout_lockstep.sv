@@ -144,7 +144,7 @@ module scanout_lockstep #(
   logic        a_frame_hold;
   logic        b_frame_hold;
   logic        a_frame_begin;
-  logic        b_frame_begin;
+  logic        unused_b_frame_begin;
   logic        a_axi_error;
   logic        b_axi_error;
   logic        a_underflow;
@@ -210,9 +210,11 @@ module scanout_lockstep #(
     .a_cfg_in_valid (a_cfg_in_valid),
     .a_frame_hold   (a_frame_hold),
     .a_frame_begin  (a_frame_begin),
+    .a_frame_start  (a_frame_start),
     .b_cfg_in       (b_cfg_in),
     .b_frame_hold   (b_frame_hold),
-    .b_frame_begin  (b_frame_begin),
+    .b_first_frame  (a_seq_clear),
+    .b_frame_start  (b_frame_start),
     .a_underflow    (a_underflow),
     .b_underflow    (b_underflow),
     .a_axi_error    (a_axi_error),
@@ -439,7 +441,7 @@ module scanout_lockstep #(
     .cfg_in            (b_cfg_in),
     .cfg_in_valid      (1'b1),
     .frame_hold        (b_frame_hold),
-    .frame_begin       (b_frame_begin),
+    .frame_begin       (unused_b_frame_begin),
     .cfg               (b_cfg),
     .lanes_frame_start (b_frame_start),
     .axi_error         (b_axi_error),
