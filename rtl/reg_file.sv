@@ -107,6 +107,7 @@ module reg_file #(
   state_t state;
   logic   req_sync;
   logic   take;
+  logic   first_frame;
 
   sync_bit u_sync_req (
     .clk      (clk),
@@ -115,7 +116,8 @@ module reg_file #(
     .data_out (req_sync)
   );
 
-  assign take = (state == IDLE) && req_sync;
+  // no access lands between the enable of path A and its first frame, which takes the set checked at the enable
+  assign take = (state == IDLE) && req_sync && !(a_enable && first_frame);
 
   // command copy, no reset
   logic        cmd_we;
@@ -175,7 +177,30 @@ module reg_file #(
   logic [23:0] pending_tt_addr;
   logic [15:0] pending_tt_stride;
 
-  // legality, registered since accesses are many cycles apart
+  // raster that shows the settings: the one taken at the enable while path A runs
+  logic [10:0] taken_h_total;
+  logic [10:0] taken_v_total;
+  logic [10:0] raster_h_total;
+  logic [10:0] raster_v_total;
+  logic        a_start;
+  logic        taken_clk;
+
+  clock_gate u_gate_taken (
+    .clk         (clk),
+    .enable      (a_start),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken_h_total <= h_total;
+    taken_v_total <= v_total;
+  end
+
+  assign raster_h_total = a_enable ? taken_h_total : h_total;
+  assign raster_v_total = a_enable ? taken_v_total : v_total;
+
+  // legality
   logic [10:0] h_active_half;
   logic [11:0] h_needed;
   logic        a_legal;
@@ -185,16 +210,9 @@ module reg_file #(
   assign h_active_half = {pending_h_active, 3'b000};
   assign h_needed      = {1'b0, h_active_half} + 12'd32;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_legal <= 1'b0;
-      b_legal <= 1'b0;
-    end else begin
-      a_legal <= (pending_h_active != '0) && (pending_v_active != '0)
-              && (h_needed <= {1'b0, h_total}) && (pending_v_active < v_total);
-      b_legal <= (trail != '0) && (trail <= 4'd8) && ({7'd0, trail} < v_total);
-    end
-  end
+  assign a_legal = (pending_h_active != '0) && (pending_v_active != '0)
+                && (h_needed <= {1'b0, raster_h_total}) && (pending_v_active < raster_v_total);
+  assign b_legal = (trail != '0) && (trail <= 4'd8) && ({7'd0, trail} < raster_v_total);
 
   // control register
   logic ctrl_a_en;
@@ -205,11 +223,27 @@ module reg_file #(
   logic a_refused;
   logic b_refused;
 
+  logic a_ready;
+  logic b_ready;
+  logic b_start;
+  logic a_start_refused;
+  logic b_start_refused;
+
   assign ctrl_write  = write_to(ADDR_CTRL);
   assign ctrl_a_next = cmd_wdata[0] && (ctrl_a_en || a_legal);
   assign ctrl_b_next = cmd_wdata[1] && ctrl_a_next && (ctrl_b_en || b_legal);
   assign a_refused   = ctrl_write && cmd_wdata[0] && !ctrl_a_en && !a_legal;
   assign b_refused   = ctrl_write && cmd_wdata[1] && !ctrl_b_en && !(ctrl_a_next && b_legal);
+
+  // enables wait for the read managers to drain, and are checked again as they take effect,
+  // never in a cycle that performs an access, so the raster takes exactly the values checked
+  assign a_ready = ctrl_a_en && a_idle && !a_enable && !access && !take;
+  assign b_ready = ctrl_b_en && b_idle && a_enable && !b_enable && !access;
+
+  assign a_start         = a_ready && a_legal;
+  assign b_start         = b_ready && b_legal;
+  assign a_start_refused = a_ready && !a_legal;
+  assign b_start_refused = b_ready && !b_legal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,28 +252,25 @@ module reg_file #(
     end else if (ctrl_write) begin
       ctrl_a_en <= ctrl_a_next;
       ctrl_b_en <= ctrl_b_next;
+    end else begin
+      ctrl_a_en <= ctrl_a_en && !a_start_refused;
+      ctrl_b_en <= ctrl_b_en && !a_start_refused && !b_start_refused;
     end
   end
-
-  // enables wait for the read managers to drain
-  logic a_start;
-
-  assign a_start = ctrl_a_en && a_idle && !a_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_enable <= 1'b0;
       b_enable <= 1'b0;
     end else begin
-      a_enable <= ctrl_a_en && (a_enable || a_idle);
-      b_enable <= ctrl_b_en && a_enable && (b_enable || b_idle);
+      a_enable <= ctrl_a_en && (a_enable || a_start);
+      b_enable <= ctrl_b_en && a_enable && (b_enable || b_start);
     end
   end
 
   // commit
   logic go_write;
   logic go_refused;
-  logic first_frame;
   logic a_load;
 
   assign go_write   = write_to(ADDR_COMMIT) && cmd_wdata[0] && !go && a_legal;
@@ -519,7 +550,7 @@ module reg_file #(
   logic [5:0] status_clear;
 
   assign status_set = {pending_drop,
-                       a_refused || b_refused || go_refused,
+                       a_refused || b_refused || go_refused || a_start_refused || b_start_refused,
                        b_axi_error,
                        a_axi_error,
                        b_underflow,
