@@ -9,19 +9,23 @@ module cross_checker (
 
   // path A queue
   input  logic        a_rec_done,
-  input  logic        a_rec_dropped,
+  input  logic [1:0]  a_rec_frame,
   input  logic [10:0] a_rec_line,
   input  logic [6:0]  a_q_count,
-  input  logic [7:0]  a_q_head_seq,
+  input  logic [1:0]  a_q_head_frame,
+  input  logic [10:0] a_q_head_line,
   output logic        a_q_read,
   output logic [1:0]  a_q_word,
   input  logic [63:0] a_q_data,
   output logic        a_q_pop,
+  output logic        a_q_discard,
+  output logic [1:0]  a_q_keep_frame,
+  output logic [10:0] a_q_keep_line,
 
   // path B queue
   input  logic        b_rec_done,
   input  logic        b_rec_dropped,
-  input  logic [7:0]  b_rec_seq,
+  input  logic [1:0]  b_rec_frame,
   input  logic [10:0] b_rec_line,
   output logic        b_q_read,
   output logic [1:0]  b_q_word,
@@ -44,32 +48,35 @@ module cross_checker (
 
   // queue state, registered beside the checker
   logic [6:0]  a_count;
-  logic [7:0]  a_head_seq;
-  logic        a_stored;
-  logic        a_stored_q;
+  logic [1:0]  a_head_frame;
+  logic [10:0] a_head_line;
+  logic        a_record;
+  logic [1:0]  a_last_frame;
   logic [10:0] a_last_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_count     <= '0;
-      a_head_seq  <= '0;
-      a_stored    <= 1'b0;
-      a_stored_q  <= 1'b0;
-      a_last_line <= '0;
+      a_count      <= '0;
+      a_head_frame <= '0;
+      a_head_line  <= '0;
+      a_record     <= 1'b0;
+      a_last_frame <= '0;
+      a_last_line  <= '0;
     end else begin
-      a_count    <= a_q_count;
-      a_head_seq <= a_q_head_seq;
-      a_stored   <= a_rec_done && !a_rec_dropped;
-      a_stored_q <= a_stored;
-      if (a_rec_done && !a_rec_dropped) begin
-        a_last_line <= a_rec_line;
+      a_count      <= a_q_count;
+      a_head_frame <= a_q_head_frame;
+      a_head_line  <= a_q_head_line;
+      a_record     <= a_rec_done;
+      if (a_rec_done) begin
+        a_last_frame <= a_rec_frame;
+        a_last_line  <= a_rec_line;
       end
     end
   end
 
   // one job per record stored by path B
   typedef struct packed {
-    logic [7:0]  seq;
+    logic [1:0]  frame;
     logic [10:0] line;
   } job_t;
 
@@ -95,7 +102,7 @@ module cross_checker (
     );
 
     always_ff @(posedge entry_clk) begin
-      job_entry[entry] <= '{seq: b_rec_seq, line: b_rec_line};
+      job_entry[entry] <= '{frame: b_rec_frame, line: b_rec_line};
     end
   end
 
@@ -115,7 +122,9 @@ module cross_checker (
     end
   end
 
-  // pairing, with the first word of both heads read while the sequence numbers are compared
+  // pairing by frame and line, with the first word of both heads read while the tags are compared.
+  // frames count modulo four, and path A's head lies between two frames after and one frame before
+  // path B's record, so a step of 2 or 3 means that path A's head is newer
   typedef enum logic [2:0] {
     IDLE,
     LOOK,
@@ -126,24 +135,27 @@ module cross_checker (
 
   state_t     state;
   logic       start;
-  logic [7:0] seq_diff;
+  logic [1:0] frame_step;
+  logic       same_frame;
   logic       a_empty;
-  logic       a_newer;
+  logic       a_older;
   logic       paired;
-  logic [6:0] older_count;
-  logic [6:0] pop_left;
   logic [1:0] settle_left;
   logic       job_fault;
 
-  assign start    = checking && (state == IDLE) && (job_count != '0 || job_push);
-  assign seq_diff = job.seq - a_head_seq;
-  assign a_empty  = (a_count == '0);
-  assign a_newer  = seq_diff[7];
-  assign paired   = (state == LOOK) && !a_empty && (seq_diff == '0);
+  assign start      = checking && (state == IDLE) && (job_count != '0 || job_push);
+  assign frame_step = job.frame - a_head_frame;
+  assign same_frame = (frame_step == 2'd0);
+  assign a_empty    = (a_count == '0);
+  assign a_older    = !a_empty && ((frame_step == 2'd1) || (same_frame && (a_head_line < job.line)));
+  assign paired     = (state == LOOK) && !a_empty && same_frame && (a_head_line == job.line);
 
-  assign older_count = (a_count < seq_diff[6:0]) ? a_count : seq_diff[6:0];
-  assign job_fault   = (state == LOOK) && !paired;
-  assign job_pop     = ((state == LOOK) && (a_empty || a_newer)) || ((state == READ) && (a_q_word == 2'd3));
+  assign job_fault = (state == LOOK) && !paired;
+  assign job_pop   = ((state == LOOK) && !paired && !a_older) || ((state == READ) && (a_q_word == 2'd3));
+
+  // path A's queue discards the records older than this tag while asked to
+  assign a_q_keep_frame = job.frame;
+  assign a_q_keep_line  = job.line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,17 +166,17 @@ module cross_checker (
       b_q_word    <= '0;
       a_q_pop     <= 1'b0;
       b_q_pop     <= 1'b0;
-      pop_left    <= '0;
+      a_q_discard <= 1'b0;
       settle_left <= '0;
     end else if (!checking) begin
-      state    <= IDLE;
-      a_q_read <= 1'b0;
-      b_q_read <= 1'b0;
-      a_q_word <= '0;
-      b_q_word <= '0;
-      a_q_pop  <= 1'b0;
-      b_q_pop  <= 1'b0;
-      pop_left <= '0;
+      state       <= IDLE;
+      a_q_read    <= 1'b0;
+      b_q_read    <= 1'b0;
+      a_q_word    <= '0;
+      b_q_word    <= '0;
+      a_q_pop     <= 1'b0;
+      b_q_pop     <= 1'b0;
+      a_q_discard <= 1'b0;
     end else begin
       a_q_pop <= 1'b0;
       b_q_pop <= 1'b0;
@@ -187,14 +199,13 @@ module cross_checker (
           end else begin
             a_q_read <= 1'b0;
             b_q_read <= 1'b0;
-            if (a_empty || a_newer) begin
+            if (a_older) begin
+              a_q_discard <= 1'b1;
+              state       <= POP_A;
+            end else begin
               b_q_pop     <= 1'b1;
               settle_left <= 2'(SETTLE_CYCLES - 1);
               state       <= SETTLE;
-            end else begin
-              a_q_pop  <= 1'b1;
-              pop_left <= older_count - 7'd1;
-              state    <= POP_A;
             end
           end
         end
@@ -211,13 +222,13 @@ module cross_checker (
             b_q_word <= b_q_word + 2'd1;
           end
         end
+        // the queue stops by itself at the first record that is not older, and the head seen here
+        // lags it by three cycles, so the request may stay a few cycles longer than needed
         POP_A: begin
-          if (pop_left == '0) begin
+          if (!a_older) begin
+            a_q_discard <= 1'b0;
             settle_left <= 2'(SETTLE_CYCLES - 1);
             state       <= SETTLE;
-          end else begin
-            a_q_pop  <= 1'b1;
-            pop_left <= pop_left - 7'd1;
           end
         end
         SETTLE: begin
@@ -284,22 +295,27 @@ module cross_checker (
     end
   end
 
-  // watchdog on path A's queue depth, once per crossing of the bound
-  // the depth is sampled two cycles after the write so that it counts the new record
-  logic [6:0] bound;
-  logic       watch_armed;
-  logic       watchdog_fault;
+  // watchdog on a trailing path that stops writing records: path A has reached line trail + 2 of the
+  // frame after its oldest queued record, or a later frame. the extra lines of a frame that path B
+  // renders shorter are discarded at path B's next line 0, before path A gets that far
+  logic [1:0]  lead;
+  logic [10:0] lead_lines;
+  logic        ahead;
+  logic        watch_armed;
+  logic        watchdog_fault;
 
-  assign bound          = 7'd3 + {3'd0, trail};
-  assign watchdog_fault = checking && watch_armed && a_stored_q && (a_count == bound);
+  assign lead           = a_last_frame - a_head_frame;
+  assign lead_lines     = 11'd2 + {7'd0, trail};
+  assign ahead          = !a_empty && (lead[1] || ((lead == 2'd1) && (a_last_line >= lead_lines)));
+  assign watchdog_fault = checking && watch_armed && a_record && ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       watch_armed <= 1'b1;
+    end else if (job_push || !checking) begin
+      watch_armed <= 1'b1;
     end else if (watchdog_fault) begin
       watch_armed <= 1'b0;
-    end else if (a_count < bound) begin
-      watch_armed <= 1'b1;
     end
   end
 
@@ -327,7 +343,7 @@ module cross_checker (
       entry_pair  = 1'b1;
       entry_layer = '0;
       entry_lane  = 1'b0;
-      entry_line  = job.line;
+      entry_line  = a_older ? a_head_line : job.line;
     end else begin
       entry_pair  = 1'b1;
       entry_layer = '0;
@@ -375,5 +391,6 @@ module cross_checker (
 
   assert property (@(posedge clk) !(job_push && !job_pop && job_count == 3'(JOB_DEPTH)));
   assert property (@(posedge clk) !a_q_pop || (a_q_count != '0));
+  assert property (@(posedge clk) !(a_q_pop && a_q_discard));
 
 endmodule

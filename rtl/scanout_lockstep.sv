@@ -171,11 +171,13 @@ module scanout_lockstep #(
   logic [10:0] a_line;
   logic [10:0] a_hpos;
   logic [1:0]  a_sync;
+  logic [1:0]  a_frame;
   logic        b_run;
   logic        b_frame_start;
   logic        b_line_start;
   logic [10:0] b_line;
   logic [10:0] b_hpos;
+  logic [1:0]  b_frame;
   logic        b_fetch_enable;
   logic        a_seq_clear;
   logic        b_seq_clear;
@@ -261,11 +263,13 @@ module scanout_lockstep #(
     .a_line         (a_line),
     .a_hpos         (a_hpos),
     .a_sync         (a_sync),
+    .a_frame        (a_frame),
     .b_run          (b_run),
     .b_frame_start  (b_frame_start),
     .b_line_start   (b_line_start),
     .b_line         (b_line),
     .b_hpos         (b_hpos),
+    .b_frame        (b_frame),
     .b_fetch_enable (b_fetch_enable),
     .a_seq_clear    (a_seq_clear),
     .b_seq_clear    (b_seq_clear),
@@ -295,14 +299,18 @@ module scanout_lockstep #(
 
   logic             a_rec_done;
   logic             a_rec_dropped;
-  logic [7:0]       unused_a_rec_seq;
+  logic [1:0]       a_rec_frame;
   logic [10:0]      a_rec_line;
   logic [6:0]       a_q_count;
-  logic [7:0]       a_q_head_seq;
+  logic [1:0]       a_q_head_frame;
+  logic [10:0]      a_q_head_line;
   logic             a_q_read;
   logic [1:0]       a_q_word;
   logic [63:0]      a_q_data;
   logic             a_q_pop;
+  logic             a_q_discard;
+  logic [1:0]       a_q_keep_frame;
+  logic [10:0]      a_q_keep_line;
 
   fetch_a u_fetch_a (
     .clk               (clk_core),
@@ -388,17 +396,22 @@ module scanout_lockstep #(
     .sig_gfx      (a_sig_gfx),
     .sig_tt       (a_sig_tt),
     .sig_out      (a_sig_out),
+    .frame        (a_frame),
     .seq_clear    (a_seq_clear),
     .rec_done     (a_rec_done),
     .rec_dropped  (a_rec_dropped),
-    .rec_seq      (unused_a_rec_seq),
+    .rec_frame    (a_rec_frame),
     .rec_line     (a_rec_line),
     .q_count      (a_q_count),
-    .q_head_seq   (a_q_head_seq),
+    .q_head_frame (a_q_head_frame),
+    .q_head_line  (a_q_head_line),
     .q_read       (a_q_read),
     .q_word       (a_q_word),
     .q_data       (a_q_data),
-    .q_pop        (a_q_pop)
+    .q_pop        (a_q_pop),
+    .q_discard    (a_q_discard),
+    .q_keep_frame (a_q_keep_frame),
+    .q_keep_line  (a_q_keep_line)
   );
 
   // path B
@@ -423,10 +436,9 @@ module scanout_lockstep #(
 
   logic             b_rec_done;
   logic             b_rec_dropped;
-  logic [7:0]       b_rec_seq;
+  logic [1:0]       b_rec_frame;
   logic [10:0]      b_rec_line;
   logic [6:0]       unused_b_q_count;
-  logic [7:0]       unused_b_q_head_seq;
   logic             b_q_read;
   logic [1:0]       b_q_word;
   logic [63:0]      b_q_data;
@@ -516,13 +528,13 @@ module scanout_lockstep #(
     .sig_gfx      (b_sig_gfx),
     .sig_tt       (b_sig_tt),
     .sig_out      (b_sig_out),
+    .frame        (b_frame),
     .seq_clear    (b_seq_clear),
     .rec_done     (b_rec_done),
     .rec_dropped  (b_rec_dropped),
-    .rec_seq      (b_rec_seq),
+    .rec_frame    (b_rec_frame),
     .rec_line     (b_rec_line),
     .q_count      (unused_b_q_count),
-    .q_head_seq   (unused_b_q_head_seq),
     .q_read       (b_q_read),
     .q_word       (b_q_word),
     .q_data       (b_q_data),
@@ -531,36 +543,40 @@ module scanout_lockstep #(
 
   // checker
   cross_checker u_checker (
-    .clk           (clk_core),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .checking      (checking),
-    .trail         (trail_taken),
-    .a_rec_done    (a_rec_done),
-    .a_rec_dropped (a_rec_dropped),
-    .a_rec_line    (a_rec_line),
-    .a_q_count     (a_q_count),
-    .a_q_head_seq  (a_q_head_seq),
-    .a_q_read      (a_q_read),
-    .a_q_word      (a_q_word),
-    .a_q_data      (a_q_data),
-    .a_q_pop       (a_q_pop),
-    .b_rec_done    (b_rec_done),
-    .b_rec_dropped (b_rec_dropped),
-    .b_rec_seq     (b_rec_seq),
-    .b_rec_line    (b_rec_line),
-    .b_q_read      (b_q_read),
-    .b_q_word      (b_q_word),
-    .b_q_data      (b_q_data),
-    .b_q_pop       (b_q_pop),
-    .fault_clear   (fault_clear),
-    .overrun_clear (overrun_clear),
-    .fault_valid   (fault_valid),
-    .fault_pair    (fault_pair),
-    .fault_layer   (fault_layer),
-    .fault_lane    (fault_lane),
-    .fault_line    (fault_line),
-    .fault_overrun (fault_overrun)
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .checking       (checking),
+    .trail          (trail_taken),
+    .a_rec_done     (a_rec_done),
+    .a_rec_frame    (a_rec_frame),
+    .a_rec_line     (a_rec_line),
+    .a_q_count      (a_q_count),
+    .a_q_head_frame (a_q_head_frame),
+    .a_q_head_line  (a_q_head_line),
+    .a_q_read       (a_q_read),
+    .a_q_word       (a_q_word),
+    .a_q_data       (a_q_data),
+    .a_q_pop        (a_q_pop),
+    .a_q_discard    (a_q_discard),
+    .a_q_keep_frame (a_q_keep_frame),
+    .a_q_keep_line  (a_q_keep_line),
+    .b_rec_done     (b_rec_done),
+    .b_rec_dropped  (b_rec_dropped),
+    .b_rec_frame    (b_rec_frame),
+    .b_rec_line     (b_rec_line),
+    .b_q_read       (b_q_read),
+    .b_q_word       (b_q_word),
+    .b_q_data       (b_q_data),
+    .b_q_pop        (b_q_pop),
+    .fault_clear    (fault_clear),
+    .overrun_clear  (overrun_clear),
+    .fault_valid    (fault_valid),
+    .fault_pair     (fault_pair),
+    .fault_layer    (fault_layer),
+    .fault_lane     (fault_lane),
+    .fault_line     (fault_line),
+    .fault_overrun  (fault_overrun)
   );
 
   // pixel output, two stages after the lanes and held at zero while the raster is stopped

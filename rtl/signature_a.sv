@@ -13,19 +13,24 @@ module signature_a #(
   input  logic [1:0][31:0] sig_gfx,
   input  logic [1:0][31:0] sig_tt,
   input  logic [1:0][23:0] sig_out,
+  input  logic [1:0]       frame,
   input  logic             seq_clear,
 
   // records
   output logic             rec_done,
   output logic             rec_dropped,
-  output logic [7:0]       rec_seq,
+  output logic [1:0]       rec_frame,
   output logic [10:0]      rec_line,
   output logic [6:0]       q_count,
-  output logic [7:0]       q_head_seq,
+  output logic [1:0]       q_head_frame,
+  output logic [10:0]      q_head_line,
   input  logic             q_read,
   input  logic [1:0]       q_word,
   output logic [63:0]      q_data,
-  input  logic             q_pop
+  input  logic             q_pop,
+  input  logic             q_discard,
+  input  logic [1:0]       q_keep_frame,
+  input  logic [10:0]      q_keep_line
 );
 
   localparam bit HAS_GFX = (LAYERS == 3);
@@ -166,7 +171,6 @@ module signature_a #(
   logic             ram_write;
   logic [7:0]       ram_addr;
   logic [63:0]      ram_data;
-  logic [7:0]       sequence_number;
   logic [5:0]       head_record;
   logic [5:0]       tail_record;
   logic             stored;
@@ -196,7 +200,7 @@ module signature_a #(
     end
   end
 
-  // line and sequence number of the record
+  // line and frame number of the record
   logic line_clk;
   logic tag_clk;
 
@@ -219,7 +223,7 @@ module signature_a #(
   );
 
   always_ff @(posedge tag_clk) begin
-    rec_seq <= sequence_number;
+    rec_frame <= frame;
   end
 
   // queue port, where a read from the checker wins over a record write
@@ -254,49 +258,93 @@ module signature_a #(
     .read_data  (ram_data)
   );
 
+  // tags beside the queue: the head's frame and line, and one flag per slot for a record of line 0.
+  // stored records are consecutive lines until the queue empties, so the flags give every later tag
+  logic [63:0] frame_begins;
+  logic        begins_clk;
+  logic        pop;
+  logic        discard_pop;
+  logic        head_refill;
+  logic        next_begins;
+
+  clock_gate u_gate_begins (
+    .clk         (clk),
+    .enable      (stored),
+    .test_enable (scan_en),
+    .gated_clk   (begins_clk)
+  );
+
+  always_ff @(posedge begins_clk) begin
+    frame_begins[tail_record] <= (rec_line == '0);
+  end
+
+  assign head_refill = stored && ((q_count == '0) || (pop && q_count == 7'd1));
+  assign next_begins = frame_begins[head_record + 6'd1];
+
+  // discard of records older than the checker's keep tag, one per cycle; the request and tag are
+  // registered here because they come from the checker across the die
+  logic        discard_request;
+  logic [1:0]  keep_frame;
+  logic [10:0] keep_line;
+  logic [1:0]  frame_step;
+  logic        head_older;
+
+  always_ff @(posedge clk) begin
+    keep_frame <= q_keep_frame;
+    keep_line  <= q_keep_line;
+  end
+
+  assign frame_step  = keep_frame - q_head_frame;
+  assign head_older  = (frame_step == 2'd1) || ((frame_step == 2'd0) && (q_head_line < keep_line));
+  assign discard_pop = discard_request && head_older && (q_count != '0);
+  assign pop         = q_pop || discard_pop;
+
   // queue state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_left      <= '0;
       dropping        <= 1'b0;
-      sequence_number <= '0;
+      discard_request <= 1'b0;
       head_record     <= '0;
       tail_record     <= '0;
       q_count         <= '0;
-      q_head_seq      <= '0;
+      q_head_frame    <= '0;
+      q_head_line     <= '0;
       rec_done        <= 1'b0;
       rec_dropped     <= 1'b0;
     end else if (seq_clear) begin
       words_left      <= '0;
       dropping        <= 1'b0;
-      sequence_number <= '0;
+      discard_request <= 1'b0;
       head_record     <= '0;
       tail_record     <= '0;
       q_count         <= '0;
-      q_head_seq      <= '0;
+      q_head_frame    <= '0;
+      q_head_line     <= '0;
       rec_done        <= 1'b0;
       rec_dropped     <= 1'b0;
     end else begin
-      if (capture) begin
-        sequence_number <= sequence_number + 8'd1;
-      end
-
       if (capture && !drop) begin
         words_left <= 3'd4;
       end else if (write_issue) begin
         words_left <= words_left - 3'd1;
       end
 
-      dropping <= (capture && drop) || (dropping && (q_count != '0));
+      dropping        <= (capture && drop) || (dropping && (q_count != '0));
+      discard_request <= q_discard;
 
       tail_record <= tail_record + 6'(stored);
-      head_record <= head_record + 6'(q_pop);
-      q_count     <= q_count + 7'(stored) - 7'(q_pop);
+      head_record <= head_record + 6'(pop);
+      q_count     <= q_count + 7'(stored) - 7'(pop);
 
-      if (stored && ((q_count == '0) || (q_pop && q_count == 7'd1))) begin
-        q_head_seq <= rec_seq;
-      end else if (q_pop) begin
-        q_head_seq <= q_head_seq + 8'd1;
+      if (head_refill) begin
+        q_head_frame <= rec_frame;
+        q_head_line  <= rec_line;
+      end else if (pop && next_begins) begin
+        q_head_frame <= q_head_frame + 2'd1;
+        q_head_line  <= '0;
+      end else if (pop) begin
+        q_head_line <= q_head_line + 11'd1;
       end
 
       rec_done    <= stored || (capture && drop);
@@ -306,5 +354,6 @@ module signature_a #(
 
   assert property (@(posedge clk) !capture || (words_left == '0));
   assert property (@(posedge clk) !q_pop || (q_count != '0));
+  assert property (@(posedge clk) !(q_pop && discard_request));
 
 endmodule

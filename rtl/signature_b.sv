@@ -13,13 +13,13 @@ module signature_b
   input  logic [1:0][31:0] sig_gfx,
   input  logic [1:0][31:0] sig_tt,
   input  logic [1:0][23:0] sig_out,
+  input  logic [1:0]       frame,
   input  logic             seq_clear,
   output logic             rec_done,
   output logic             rec_dropped,
-  output logic [7:0]       rec_seq,
+  output logic [1:0]       rec_frame,
   output logic [10:0]      rec_line,
   output logic [6:0]       q_count,
-  output logic [7:0]       q_head_seq,
   input  logic             q_read,
   input  logic [1:0]       q_word,
   output logic [63:0]      q_data,
@@ -163,7 +163,6 @@ module signature_b
 
   // line record; lane 1 holds the even phase, so the lanes swap here
   logic [3:0][63:0] record;
-  logic [7:0]       sequence_number;
   logic             record_clk;
 
   clock_gate u_record_gate (
@@ -181,7 +180,7 @@ module signature_b
     record[LAYER_TT] <= first_tt ? '0 : {~tt_state[0], ~tt_state[1]};
     record[LAYER_OUT] <= {~out_state[0], ~out_state[1]};
     rec_line <= line_held;
-    rec_seq <= sequence_number;
+    rec_frame <= frame;
   end
 
   // queue of 64 records, four words each
@@ -257,40 +256,6 @@ module signature_b
     .write_data (queue_write_data),
     .read_data  (queue_read_data)
   );
-
-  // sequence numbers; stored records are consecutive, so the head advances by one per pop
-  logic sequence_clk;
-  logic head_clk;
-  logic head_refill;
-
-  assign head_refill = stored && (q_count == '0 || (q_count == 7'd1 && q_pop));
-
-  clock_gate u_sequence_gate (
-    .clk         (clk),
-    .enable      (seq_clear || capture),
-    .test_enable (scan_en),
-    .gated_clk   (sequence_clk)
-  );
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (seq_clear || head_refill || q_pop),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge sequence_clk or negedge rst_n) begin
-    if (!rst_n) sequence_number <= '0;
-    else if (seq_clear) sequence_number <= '0;
-    else sequence_number <= sequence_number + 1'b1;
-  end
-
-  always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) q_head_seq <= '0;
-    else if (seq_clear) q_head_seq <= '0;
-    else if (head_refill) q_head_seq <= rec_seq;
-    else q_head_seq <= q_head_seq + 1'b1;
-  end
 
   // invariants
   assert property (@(posedge clk) !(capture && record_pending));

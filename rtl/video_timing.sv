@@ -22,6 +22,7 @@ module video_timing (
   output logic [10:0] a_line,
   output logic [10:0] a_hpos,
   output logic [1:0]  a_sync,
+  output logic [1:0]  a_frame,
 
   // path B raster
   output logic        b_run,
@@ -29,6 +30,7 @@ module video_timing (
   output logic        b_line_start,
   output logic [10:0] b_line,
   output logic [10:0] b_hpos,
+  output logic [1:0]  b_frame,
 
   // path B start and checking
   output logic        b_fetch_enable,
@@ -187,11 +189,13 @@ module video_timing (
       a_line        <= '0;
       a_hpos        <= '0;
       a_sync        <= '0;
+      a_frame       <= '0;
       b_run         <= 1'b0;
       b_frame_start <= 1'b0;
       b_line_start  <= 1'b0;
       b_line        <= '0;
       b_hpos        <= '0;
+      b_frame       <= '0;
       a_seq_clear   <= 1'b0;
       b_seq_clear   <= 1'b0;
       checking      <= 1'b0;
@@ -203,12 +207,19 @@ module video_timing (
       a_hpos        <= h_count;
       a_sync[0]     <= running && (h_count >= hsync_start_taken) && (h_count < hsync_end_taken);
       a_sync[1]     <= running && (v_count >= vsync_start_taken) && (v_count < vsync_end_taken);
+      if (frame_first) begin
+        a_frame <= a_frame + 2'd1;
+      end
 
       b_run         <= b_running;
       b_frame_start <= b_frame_first;
       b_line_start  <= b_running && (h_count == '0);
       b_line        <= b_line_count;
       b_hpos        <= h_count;
+      // path A is still in this frame, because trail is below v_total
+      if (b_frame_first) begin
+        b_frame <= a_frame;
+      end
 
       a_seq_clear   <= b_active && b_fetch_enable && !b_armed && frame_first;
       b_seq_clear   <= b_active && b_frame_first && !checking;
