@@ -8,6 +8,6 @@ FORMAL_SBY = cd $(FORMAL_ROOT)/tests/formal && sby -f -j 2 --prefix $(FORMAL_WOR
 formal:
 	$(FORMAL_SBY) prove cover
 
-# the same proof expecting the watchdog at trail + 4, which must end in a counterexample
+# the same proof expecting the watchdog at line trail + 3, which must end in a counterexample
 formal-bad:
 	$(FORMAL_SBY) bad; test $$? -eq 2

@@ -1,33 +1,36 @@
 Checker proof
 =============
 
-`checker_formal.sv` instantiates the checker (`cross_checker` in `rtl/cross_checker.sv`) on its own and leaves its inputs free, except for assumptions that describe the two signature units, the video timing and the register file as the checker sees them. The properties are proven by k-induction with `smtbmc` and Yices, at depth 32. The induction step closes after 24 cycles, and the base case covers the first 32 cycles after reset.
+`checker_formal.sv` instantiates the checker (`cross_checker` in `rtl/cross_checker.sv`) on its own and leaves its inputs free, except for assumptions that describe the two signature units, the video timing and the register file as the checker sees them. The properties are proven by k-induction with `smtbmc` and Yices, at depth 32, and the base case covers the first 32 cycles after reset.
 
-The clock gates are modelled in `sg13g2_slgcp_1.sv` as a latch and an AND gate, and `formalff -declockgate` turns every gated register into a register with an enable on `clk`, so the proof runs on one clock. The script stops if a latch is left over. It also removes the two assertions in `rtl/cross_checker.sv`, because the job queue bound is assumed here (see below) and the empty-queue pop check is restated in the wrapper.
+The clock gates are modelled in `sg13g2_slgcp_1.sv` as a latch and an AND gate, and `formalff -declockgate` turns every gated register into a register with an enable on `clk`, so the proof runs on one clock. The script stops if a latch is left over. It also removes the assertions in `rtl/cross_checker.sv`, because the job queue bound is assumed here (see below) and the pop checks are restated in the wrapper.
 
 Properties
 ----------
 
-A fault counts as reported when the log takes it as a new entry, or when `fault_overrun` is set while the log is held.
+A fault counts as reported when the log takes it as a new entry, or when `fault_overrun` is set while the log is held. A tag is a record's frame (two bits, compared modulo four) and line.
 
 | Property | Checked |
 |---|---|
-| Watchdog | While checking, a path A record that takes `a_q_count` from below `trail + 3` to `trail + 3` is reported 3 cycles later, if checking stays on, as a pairing fault with path A's line, or with `fault_overrun` when another fault takes the entry in the same cycle. |
+| Pair | A compared pair pops both queues together, and path A's head then carries the tag of path B's oldest record. |
+| Discard | The checker asks path A's queue to discard only when path A's head is older than path B's oldest record, with a pairing fault for path A's head line in the same cycle. While the queue discards, the tag it keeps from is path B's oldest record. |
+| Path B alone | A path B record removed without a path A record has no partner at path A's head (the queue is empty or its head carries another tag), and a pairing fault names path B's line. |
+| Watchdog | While checking, a path A record, stored or dropped, of line `trail + 2` or later of the frame after path A's head, or of any later frame, is reported 2 cycles later as a pairing fault with path A's line, or with `fault_overrun` when another fault takes the entry in the same cycle. It is reported once until path B stores its next record, and never without this cause. |
 | Clear | A fault in the cycle of `fault_clear` is logged in the next cycle, with the entry the checker selected. |
 | Empty queue | A path B record that arrives while path A's queue is empty and the checker is idle is reported 2 cycles later as a pairing fault with path B's line. |
-| Empty queue, backlog | A path B record that arrives while path A's queue is empty is reported within 21 cycles (four pending records of five cycles each, plus one), as long as path A stores no record and checking stays on in between. |
-| Invariants | Job queue indices and count agree, the checker never pops an empty queue, and `POP_A` never pops more records than the queue holds. |
+| Empty queue, backlog | A path B record that arrives while path A's queue is empty is reported within 26 cycles (the record in progress, then four pending records of five cycles each, plus one), as long as path A stores no record and checking stays on in between. |
+| Invariants | Job queue indices and count agree with the wrapper's copy of path B's queue, the checker never pops an empty queue, and the discard request is high exactly in `POP_A`. |
 
-The cover task reaches every reported case (watchdog with the log empty, held and taken by another fault, a fault at a clear, the empty queue) and the `READ` and `POP_A` states within 48 cycles.
+The cover task reaches every reported case (watchdog with the log empty and held, the watchdog two frames ahead, a fault at a clear, the empty queue), a compared pair, a discard of two records in a row, path B's record removed with path A's queue not empty, and the end of a discard with records left, within 48 cycles.
 
 Assumptions
 -----------
 
 | Input | Assumption |
 |---|---|
-| `a_q_count`, `a_q_head_seq` | Follow path A's stores and the checker's pops as the signature unit does, with consecutive sequence numbers and the head loaded when a record enters an empty queue. A flush clears both, only while checking has been off for a cycle. |
-| `a_rec_done`, `a_rec_dropped` | At least 4 cycles between records. A record is dropped only at a full queue or until the queue has emptied after a drop. A stored record never follows a cycle in which the checker reads the queue. |
-| `b_rec_done`, `b_rec_seq` | At least 32 cycles between records, the shortest line of 40 cycles less the few cycles a record can wait behind checker reads. Sequence numbers restart at 0 with checking and count every record. A stored record never follows a cycle in which the checker reads the queue. |
+| `a_q_count`, `a_q_head_frame`, `a_q_head_line` | Follow path A's stores, the checker's pops and the discard as the signature unit makes them: the head takes a record's tag when the record enters an empty queue, and after a pop the next line of the same frame or line 0 of the next frame (chosen freely). The discard takes the request and tag of the cycle before, and pops the head while it is older and the queue holds a record. A flush clears the count, only while checking has been off for a cycle. |
+| `a_rec_done`, `a_rec_dropped`, `a_rec_frame`, `a_rec_line` | At least 4 cycles between records, each the next line of the same frame or line 0 of the next frame. A record is dropped only at a full queue or until the queue has emptied after a drop. A stored record never follows a cycle in which the checker reads the queue. A stored record never carries the tag of a path B record that waits for the checker, because path A writes each line's record `TRAIL` lines before path B does. |
+| `b_rec_done`, `b_rec_frame`, `b_rec_line` | At least 32 cycles between records, the shortest line of 40 cycles less the few cycles a record can wait behind checker reads. Each stored record while checking is the next line or line 0 of the next frame. A stored record never follows a cycle in which the checker reads the queue. |
 | `a_q_data`, `b_q_data` | Change only 3 cycles after a read, to any value. |
 | `checking`, `trail` | `trail` is 1 to 8 and changes only while checking is off. Checking stays off for at least 8 cycles before it restarts. |
 | Job queue | Path B never delivers a record when the checker's job queue is full. |
@@ -36,12 +39,12 @@ Assumptions
 What the proof leaves out:
 
 * The job queue bound is assumed, not proven. Proving it needs the relative pacing of path A and path B over many lines.
-* A queue that already holds more than `trail + 2` records when checking starts is never reported, because the watchdog matches the bound only when a record arrives. The video timing flushes path A's queue `TRAIL` lines before checking starts, so this cannot happen in the block.
+* The frame distance between path A's head and path B's records is not bounded here. The rules are proven in the modulo-four order that the checker uses, which equals the true order while the two are less than two frames apart, as they are while path B writes at least one record per frame.
 * A fault that arrives while the log is held and `fault_overrun` is already set leaves no trace, so the properties accept a held log with `fault_overrun` set.
 * The backlog case of the empty queue is proven by induction only. No cover reaches a record waiting behind another within the cover depth.
-* The signature units themselves, the SRAM, the register file and the video timing are not in the proof.
+* The exactness of path A's head tag is proven by the signature queue proof, not here. The signature units themselves, the SRAM, the register file and the video timing are not in this proof.
 
 Running
 -------
 
-`make formal` runs the proof and the covers, and must pass. `make formal-bad` runs the same proof with the watchdog expected at `trail + 4`, which must fail with a counterexample at the watchdog assertion. Work directories are placed in `build/formal`.
+`make formal` runs the proof and the covers, and must pass. `make formal-bad` runs the same proof with the watchdog expected from line `trail + 3`, which must fail with a counterexample at the watchdog assertion. Work directories are placed in `build/formal`.
