@@ -1,4 +1,6 @@
-module queue_formal #(
+module queue_formal
+  import tag_rules::*;
+#(
   parameter bit POP_FREES_SLOT = 0,
   parameter bit REACH = 0
 ) (
@@ -11,10 +13,15 @@ module queue_formal #(
   input  logic [1:0][31:0] a_sig_gfx,
   input  logic [1:0][31:0] a_sig_tt,
   input  logic [1:0][23:0] a_sig_out,
+  input  logic [1:0]       a_frame,
   input  logic             a_seq_clear,
   input  logic             a_q_read,
   input  logic [1:0]       a_q_word,
   input  logic             a_q_pop,
+  input  logic             a_q_discard,
+  input  logic [1:0]       a_q_keep_frame,
+  input  logic [10:0]      a_q_keep_line,
+  input  logic             a_pick,
 
   input  logic             b_sig_valid,
   input  logic             b_sig_line_end,
@@ -23,11 +30,16 @@ module queue_formal #(
   input  logic [1:0][31:0] b_sig_gfx,
   input  logic [1:0][31:0] b_sig_tt,
   input  logic [1:0][23:0] b_sig_out,
+  input  logic [1:0]       b_frame,
   input  logic             b_seq_clear,
   input  logic             b_q_read,
   input  logic [1:0]       b_q_word,
   input  logic             b_q_pop
 );
+
+  // The reach and bad tasks search for traces hundreds of cycles deep. They tie off the discard, which
+  // leaves the count free of the tags, and leave out the tag properties, which hold for every trace.
+  localparam bit DEEP = REACH || POP_FREES_SLOT;
 
   logic rst_n = 1'b0;
 
@@ -37,10 +49,11 @@ module queue_formal #(
 
   logic        a_rec_done;
   logic        a_rec_dropped;
-  logic [7:0]  a_rec_seq;
+  logic [1:0]  a_rec_frame;
   logic [10:0] a_rec_line;
   logic [6:0]  a_q_count;
-  logic [7:0]  a_q_head_seq;
+  logic [1:0]  a_q_head_frame;
+  logic [10:0] a_q_head_line;
   logic [63:0] a_q_data;
 
   signature_a u_a (
@@ -54,25 +67,29 @@ module queue_formal #(
     .sig_gfx      (a_sig_gfx),
     .sig_tt       (a_sig_tt),
     .sig_out      (a_sig_out),
+    .frame        (a_frame),
     .seq_clear    (a_seq_clear),
     .rec_done     (a_rec_done),
     .rec_dropped  (a_rec_dropped),
-    .rec_seq      (a_rec_seq),
+    .rec_frame    (a_rec_frame),
     .rec_line     (a_rec_line),
     .q_count      (a_q_count),
-    .q_head_seq   (a_q_head_seq),
+    .q_head_frame (a_q_head_frame),
+    .q_head_line  (a_q_head_line),
     .q_read       (a_q_read),
     .q_word       (a_q_word),
     .q_data       (a_q_data),
-    .q_pop        (a_q_pop)
+    .q_pop        (a_q_pop),
+    .q_discard    (a_q_discard && !DEEP),
+    .q_keep_frame (a_q_keep_frame),
+    .q_keep_line  (a_q_keep_line)
   );
 
   logic        b_rec_done;
   logic        b_rec_dropped;
-  logic [7:0]  b_rec_seq;
+  logic [1:0]  b_rec_frame;
   logic [10:0] b_rec_line;
   logic [6:0]  b_q_count;
-  logic [7:0]  b_q_head_seq;
   logic [63:0] b_q_data;
 
   signature_b u_b (
@@ -86,13 +103,13 @@ module queue_formal #(
     .sig_gfx      (b_sig_gfx),
     .sig_tt       (b_sig_tt),
     .sig_out      (b_sig_out),
+    .frame        (b_frame),
     .seq_clear    (b_seq_clear),
     .rec_done     (b_rec_done),
     .rec_dropped  (b_rec_dropped),
-    .rec_seq      (b_rec_seq),
+    .rec_frame    (b_rec_frame),
     .rec_line     (b_rec_line),
     .q_count      (b_q_count),
-    .q_head_seq   (b_q_head_seq),
     .q_read       (b_q_read),
     .q_word       (b_q_word),
     .q_data       (b_q_data),
@@ -136,14 +153,15 @@ module queue_formal #(
     end
   end
 
-  // the checker pops only a queue that holds a record, and the lanes end no line while a record waits.
-  // these are the two assertions of each signature unit, which the script removes
+  // the checker pops only a queue that holds a record, never while path A's queue discards, and the
+  // lanes end no line while a record waits. these are the assertions of each unit, which the script removes
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assume (!a_q_pop || a_q_count != '0);
       assume (!b_q_pop || b_q_count != '0);
       assume (!a_arrive || !a_pending);
       assume (!b_arrive || !b_pending);
+      assume (!(a_q_pop && u_a.discard_request));
     end
   end
 
@@ -152,13 +170,13 @@ module queue_formal #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (a_full_arrival) begin
-        if (POP_FREES_SLOT && $past(a_q_pop)) begin
+        if (POP_FREES_SLOT && $past(u_a.pop)) begin
           assert (!a_rec_dropped && a_pending);
         end else begin
           assert (a_rec_done && a_rec_dropped);
           assert (!a_pending);
           assert (u_a.dropping);
-          assert (a_q_count == 7'd64 - 7'($past(a_q_pop)));
+          assert (a_q_count == 7'd64 - 7'($past(u_a.pop)));
         end
       end
       if (b_full_arrival) begin
@@ -186,13 +204,107 @@ module queue_formal #(
     end
   end
 
+  if (!DEEP) begin : g_tags
+    // tags of path A's records: each record's frame and line follow the raster, so a record is the next
+    // line of the frame before it or line 0 of the next frame, except the first after a reset or flush
+    logic [12:0] a_capture_tag;
+    logic [12:0] a_last_capture;
+    logic        a_last_valid;
+    logic [12:0] a_head;
+    logic [12:0] a_stored_tag;
+    logic        a_begins_next;
+
+    assign a_capture_tag = {a_frame, u_a.rec_line};
+    assign a_head        = {a_q_head_frame, a_q_head_line};
+    assign a_stored_tag  = {u_a.rec_frame, u_a.rec_line};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || a_seq_clear) begin
+        a_last_valid <= 1'b0;
+      end else if (a_arrive) begin
+        a_last_capture <= a_capture_tag;
+        a_last_valid   <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && a_arrive && a_last_valid) begin
+        assume (a_capture_tag == successor(a_last_capture, u_a.rec_line == '0));
+      end
+    end
+
+    // one record picked by the solver while it is stored, followed until it leaves the queue
+    logic       picked;
+    logic [6:0] picked_ahead;
+    logic       dropped_since;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || a_seq_clear) begin
+        picked <= 1'b0;
+      end else if (!picked) begin
+        picked        <= u_a.stored && a_pick;
+        picked_ahead  <= a_q_count - 7'(u_a.pop);
+        dropped_since <= 1'b0;
+      end else begin
+        if (u_a.pop) begin
+          picked       <= picked_ahead != '0;
+          picked_ahead <= picked_ahead - 7'd1;
+        end
+        if (u_a.capture && u_a.drop) begin
+          dropped_since <= 1'b1;
+        end
+      end
+    end
+
+    // after a drop the queue takes no record until it has emptied, so records side by side in the
+    // queue are consecutive captures
+    always_ff @(posedge clk) begin
+      if (rst_n && picked && !a_seq_clear) begin
+        assert (picked_ahead < a_q_count);
+        assert (!(dropped_since && u_a.stored));
+      end
+    end
+
+    // each step of the head tag: a record stored into an empty queue, or the next record after a pop
+    // through the flag of its slot, and each slot's flag from the line of its record
+    always_ff @(posedge clk) begin
+      a_begins_next <= u_a.frame_begins[u_a.head_record + 6'd1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && $past(rst_n) && !$past(a_seq_clear)) begin
+        if ($past(u_a.head_refill)) begin
+          assert (a_head == $past(a_stored_tag));
+        end else if ($past(u_a.pop) && a_q_count != '0) begin
+          assert (a_head == successor($past(a_head), a_begins_next));
+        end else if (a_q_count != '0 && $past(a_q_count) != '0) begin
+          assert (a_head == $past(a_head));
+        end
+        if ($past(u_a.stored)) begin
+          assert (u_a.frame_begins[$past(u_a.tail_record)] == ($past(u_a.rec_line) == '0));
+        end
+      end
+    end
+
+    // a discard removes only a head older than the checker's tag of the cycle before, one a cycle
+    always_ff @(posedge clk) begin
+      if (rst_n && $past(rst_n) && u_a.discard_pop) begin
+        assert ($past(a_q_discard) && older(a_head, $past({a_q_keep_frame, a_q_keep_line})));
+      end
+      if (rst_n && $past(rst_n) && $past(a_q_discard) && a_q_count != '0 && !a_seq_clear
+          && older(a_head, $past({a_q_keep_frame, a_q_keep_line}))) begin
+        assert (u_a.discard_pop);
+      end
+    end
+  end
+
   // both cases from reset. each is asserted never to happen, so that the solver has to show a trace of it
   if (REACH) begin : g_reach
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(a_arrive && a_q_count == 7'd64 && a_q_pop));
+        assert (!(a_arrive && a_q_count == 7'd64 && u_a.pop));
         assert (!(b_arrive && b_q_count == 7'd64 && b_q_pop));
-        assert (!(a_arrive && a_q_count == 7'd63 && $past(a_q_pop) && $past(a_q_count) == 7'd64 && !u_a.dropping));
+        assert (!(a_arrive && a_q_count == 7'd63 && $past(u_a.pop) && $past(a_q_count) == 7'd64 && !u_a.dropping));
         assert (!(b_arrive && b_q_count == 7'd63 && $past(b_q_pop) && $past(b_q_count) == 7'd64 && !u_b.dropping));
       end
     end
