@@ -98,12 +98,12 @@ Every case below held for the plan as it stood, and the plan was changed before 
    * - DR-14
      - Path B stops writing records (a stuck clock gate). The checker started only on path B's records, so it never ran again, path A's queue overflowed silently and no fault was ever reported.
      - high
-     - While path B is checking, path A's queue reaching ``TRAIL + 3`` records is a pairing fault, reported once.
+     - While path B is checking, path A writing line ``TRAIL + 2`` of the frame after its oldest stored record, or any record of a later frame, is a pairing fault, reported once until path B stores its next record. A count of path A's records, the first form of this fix, also counted the lines of a frame that path B renders shorter.
      - proof on the checker (``make formal``), since no pin sequence reaches it
    * - DR-15
      - Path B loaded its settings from path A's copy, so a stuck bit in path A's copy made both paths render the same wrong frame with matching signatures.
      - high
-     - Path B's settings come from a separate snapshot of the pending set, loaded in the same cycle as path A's copy.
+     - Path B's settings come from copies of the pending set held for path B frame by frame, apart from path A's copy.
      - ``flip`` shows both paths rendering every flipped frame. A stuck bit inside path A's copy cannot be injected from the pins, so no run shows the detection itself.
    * - DR-16
      - A frame could start with a half-written set of settings (a new base address with old graphics and telltale addresses), the same in both paths, so no fault.

@@ -121,30 +121,36 @@ Each path computes eight CRC-32 signatures per active line, four for the even pi
      - 3
      - blue, green, red of the blended pixel
 
-At the end of each line a path stores a record of four 64-bit words in its signature queue (256 x 64, 64 records). Word ``k`` holds layer ``k``, with the even-phase signature in bits 31:0 and the odd-phase one in bits 63:32. A line that a disable cuts in its active part ends there and writes its record.
+At the end of each line a path stores a record of four 64-bit words in its signature queue (256 x 64, 64 records). Word ``k`` holds layer ``k``, with the even-phase signature in bits 31:0 and the odd-phase one in bits 63:32. Each record carries a tag of its frame number and line number, kept beside the queue. The frame number counts path A's raster frames modulo four, and path B's raster takes path A's frame number when it starts a frame, which path A is still in because ``TRAIL`` is below ``V_TOTAL``. Both paths therefore give a line of a frame the same tag. A line that a disable cuts in its active part ends there and writes its record.
 
 Checking
 ~~~~~~~~
 
 Path B renders line ``n`` of a frame during raster line ``n + TRAIL`` (modulo ``V_TOTAL``). When path B stores a record, the checker reads it and path A's record of the same line and compares the four words in order. The first mismatch is the first in the order base, graphics, telltale, output, and even phase before odd. ``fault_lane`` is the pixel phase (0 even, 1 odd), which is path A's lane number.
 
-Records are paired by their sequence number, counted in both paths from line 0 of the frame at which checking started. This is the frame and line number in linear form. A pairing fault (``fault_pair`` = 1) is reported when path A holds no record for path B's line, when path A holds records older than path B's line (these are discarded), and when path A's queue holds more than ``TRAIL + 2`` records while path B is checking. The last case detects a trailing path that has stopped writing records. It is reported once, for path A's line that exceeded the bound. A path A record that arrives at a full queue is dropped, and every later record is dropped until the queue has emptied, so the queue never holds a record out of order.
+Path B's record is paired with path A's record of the same frame and line. Frame numbers are compared modulo four, which orders two records correctly while they are less than two frames apart, as they are while path B writes at least one record per frame. When path B stores a record, the checker acts as follows.
 
-A logged fault drives ``fault_valid`` = 1, ``fault_pair``, ``fault_layer`` (0 for a pairing fault), ``fault_lane`` (0 for a pairing fault) and ``fault_line`` (path B's line, or path A's line for an exceeded bound), and holds them until software clears the log. A fault found while the log is held sets ``FAULT.OVERRUN``. A fault found in the cycle in which the log is cleared is logged, so a clear never loses a fault.
+* If path A's oldest record has the same tag, the two records are compared.
+* If path A holds records older than path B's, they are discarded with one pairing fault (``fault_pair`` = 1), which names the line of the oldest of them. Path B's record is then handled by the rule for path A's new oldest record.
+* If path A's queue is empty, or its oldest record is newer than path B's, path A holds no record for that line. A pairing fault names path B's line, and path B's record is discarded.
 
-Check latency is counted from the cycle in which path B's output CRC takes the last pixel pair of a line to the cycle in which ``fault_valid`` rises. It is at most 20 cycles without contention. Both paths' lanes deliver the blended pixel pair of raster cycle ``t`` to their output CRC in cycle ``t + 13``, and path A's pixel pair is on the ``pix_`` pins in cycle ``t + 14``. So path B's last output CRC update for line ``n`` lies exactly 2 cycles before the fall of ``pix_de`` at the end of raster line ``n + TRAIL``, and the check latency equals the cycles from that fall to the rise of ``fault_valid``, plus 2.
+A pairing fault is also reported when path B stops writing records: while path B is checking, path A writes a record of line ``TRAIL + 2`` or later of the frame after that of its oldest stored record, or a record of any later frame. It is reported once, for that line of path A, until path B stores its next record. A path A record that arrives at a full queue is dropped, and every later record is dropped until the queue has emptied, so the queue never holds a record out of order.
+
+A logged fault drives ``fault_valid`` = 1, ``fault_pair``, ``fault_layer`` (0 for a pairing fault), ``fault_lane`` (0 for a pairing fault) and ``fault_line`` (path B's line, or path A's line for discarded records and for a trailing path that stopped writing records), and holds them until software clears the log. A fault found while the log is held sets ``FAULT.OVERRUN``. A fault found in the cycle in which the log is cleared is logged, so a clear never loses a fault.
+
+Check latency is counted from the cycle in which path B's output CRC takes the last pixel pair of a line to the cycle in which ``fault_valid`` rises. It is at most 20 cycles without contention. Both paths' lanes deliver the blended pixel pair of raster cycle ``t`` to their output CRC in cycle ``t + 13``, and path A's pixel pair is on the ``pix_`` pins in cycle ``t + 14``. So path B's last output CRC update for line ``n`` lies exactly 2 cycles before the fall of ``pix_de`` at the end of raster line ``n + TRAIL``, and the check latency equals the cycles from that fall to the rise of ``fault_valid``, plus 2. A discard of ``n`` older records of path A adds about ``n + 8`` cycles.
 
 Starting path B
 ~~~~~~~~~~~~~~~
 
-Path B can be enabled only while path A is enabled. When ``CTRL.B_EN`` is set, ``TRAIL`` is taken, and the next frame that path A's read manager begins becomes path B's first frame. Path B's read manager starts on that frame at once. Path A's queue is flushed when path A's raster starts that frame, before line 0's record is written. Disabling path B before then cancels the flush. Path B's raster starts that frame ``TRAIL`` lines later, and from then on the checker runs. Until then no record is compared. With path B disabled nothing reads path A's queue, so it fills after 64 lines and then drops records. Disabling path B stops the checker at once.
+Path B can be enabled only while path A is enabled. When ``CTRL.B_EN`` is set, ``TRAIL`` is taken, and the next frame that path A's read manager begins becomes path B's first frame. Path B's read manager starts on that frame at once. Path A's queue is flushed when path A's raster starts that frame, before line 0's record is written. Disabling path B before then cancels the flush. Path B's raster starts that frame ``TRAIL`` lines later with path A's frame number, so the first records of both paths are line 0 of the same frame, and from then on the checker runs. Until then no record is compared. With path B disabled nothing reads path A's queue, so it fills after 64 lines and then drops records. Disabling path B stops the checker at once.
 
 Settings
 ~~~~~~~~
 
-The frame settings (``H_ACTIVE``, ``V_ACTIVE``, ``LAYER_EN`` and the six address and stride registers) are written into a pending set, and software writes ``COMMIT.GO`` when the set is complete. Path A's read manager takes the pending set when it begins a frame and ``COMMIT.GO`` is set, and taking it clears the bit. Without ``COMMIT.GO`` the frame repeats the previous frame's settings. The first frame after ``CTRL.A_EN`` is set always takes the pending set. In the same cycle, a second copy of the pending set is loaded for path B. Path B's read manager takes that copy when it begins the same frame, so path B renders each frame with exactly the settings path A used, and no fault in path A's copy can reach path B. Path A's read manager never waits for path B. A copy that path B has not taken when path A begins its next frame is replaced by that frame's copy. Each path's lanes take their read manager's settings when they start the frame.
+The frame settings (``H_ACTIVE``, ``V_ACTIVE``, ``LAYER_EN`` and the six address and stride registers) are written into a pending set, and software writes ``COMMIT.GO`` when the set is complete. Path A's read manager takes the pending set when it begins a frame and ``COMMIT.GO`` is set, and taking it clears the bit. Without ``COMMIT.GO`` the frame repeats the previous frame's settings. The first frame after ``CTRL.A_EN`` takes effect always takes the pending set. Path B renders each frame with the settings that path A's lanes used for it. They are held for path B in copies of the pending set apart from path A's, so no fault in path A's copy can reach path B. Path B's read manager takes a frame's settings when it begins that frame, which it can do once path A's read manager has begun it. Path A's read manager never waits for path B. Each path's lanes take their read manager's settings when they start the frame.
 
-The raster registers (``H_TOTAL``, ``HSYNC``, ``V_TOTAL``, ``VSYNC``) are taken when ``CTRL.A_EN`` takes effect, after ``A_IDLE`` where the enable was held, and are not used while the raster runs. ``TRAIL`` is taken when ``CTRL.B_EN`` is set.
+The raster registers (``H_TOTAL``, ``HSYNC``, ``V_TOTAL``, ``VSYNC``) are taken when ``CTRL.A_EN`` takes effect, after ``A_IDLE`` where the enable was held, and are not used while the raster runs. ``TRAIL`` is taken when ``CTRL.B_EN`` takes effect, after ``B_IDLE`` where the enable was held.
 
 A setting is refused, and ``STATUS.CFG_ERR`` set, when
 
@@ -153,7 +159,7 @@ A setting is refused, and ``STATUS.CFG_ERR`` set, when
 
 A write of 1 to ``COMMIT.GO`` while ``GO`` is set, or to an enable that is already set, has no effect and is not checked.
 
-The checks apply to the register values at the time of the write. A setting written while an enable is held for ``A_IDLE`` is not checked again.
+Each check is made against the raster that will show the set. While path A is enabled, that raster has the ``H_TOTAL`` and ``V_TOTAL`` that path A took, and otherwise, also for a write that sets ``A_EN``, it has the register values. An enable held for ``A_IDLE`` or ``B_IDLE`` is checked again when it takes effect, against the pending set, the raster registers and ``TRAIL`` of that moment. If that check fails, the enable is cleared (a failed ``A_EN`` clears ``B_EN`` too), ``CFG_ERR`` is set and the path does not start. A ``COMMIT.GO`` that is set then stays set until the first frame after a later enable takes it.
 
 The shortest legal line has ``H_ACTIVE`` = 16 and ``H_TOTAL`` = 40. The shortest legal frame has ``V_ACTIVE`` = 1 and ``V_TOTAL`` = ``TRAIL`` + 1.
 
@@ -168,9 +174,9 @@ A pixel whose FIFO word has not arrived in time is taken as transparent black (b
 
 A path resynchronises when its read manager falls a frame behind its lanes. If the read manager has not begun a frame by the cycle in which its lanes start that frame, or a stream owes more late words than its path can count, the read manager abandons the frame it is fetching, finishes its outstanding bursts and discards their data, and then begins the next frame without waiting for the lanes. The lanes take no FIFO word for the rest of the frame they are in, so the rest of that frame is rendered as transparent black with the underflow bit set. From the second frame start after the port returns data, the path renders correctly again, provided that the frame period is longer than the read latency. Path A's read manager never waits for path B, so a stall on port B never reaches the ``pix_`` pins.
 
-Path B's lanes take the settings of the frame that their read manager began last. After a resynchronisation, path B's read manager begins with the settings of the newest frame that path A has begun and path B has not yet taken. A frame that path B drops is rendered with the settings of the frame before it. If a commit that changes ``V_ACTIVE`` takes effect in that frame, path B writes a different number of records than path A, the two record sequences fall out of step, and the checker reports pairing faults until path B is disabled and enabled again. Path A is not affected.
+Path B's lanes take the settings of the frame that their read manager began last, so a frame that path B drops is rendered with an earlier frame's settings. After a resynchronisation, path B's read manager begins the frame after the one its lanes are in, with that frame's settings. A frame that path A drops is rendered by path B with the settings that path A's lanes used for it. A frame that path B drops can differ from path A's in content and in its number of lines. Each of its lines gives a mismatch or a pairing fault, and the next frame is paired by frame and line as usual. Path A's records of lines that path B did not render are discarded with one pairing fault when path B stores its first record of the next frame. If path A's frame has ``64 - TRAIL`` or more lines than path B's, path A's queue fills before then and drops records until it has emptied, so up to ``TRAIL + 1`` lines at the start of the next frame also give pairing faults. Path A is not affected.
 
-Disabling path A stops both paths. A disabled path issues no new request, finishes its outstanding bursts and discards their data. ``STATUS.A_IDLE`` and ``B_IDLE`` show when that is done. ``CTRL.A_EN`` written to 1 before ``A_IDLE`` is set is held until it is.
+Disabling path A stops both paths. A disabled path issues no new request, finishes its outstanding bursts and discards their data. A disable takes no pixel late, so it never sets ``A_UNDERFLOW`` or ``B_UNDERFLOW``. ``STATUS.A_IDLE`` and ``B_IDLE`` show when that is done. ``CTRL.A_EN`` written to 1 before ``A_IDLE`` is set is held until it is.
 
 Register port
 -------------
@@ -328,22 +334,24 @@ Requests that meet
      - The register takes the value, and path B uses it from its next enable.
    * - ``CTRL.B_EN`` cleared and set again while path B's read manager is still draining
      - The enable is held until ``B_IDLE`` is set.
+   * - An enable taking effect and a register access
+     - The enable takes effect in a cycle in which the core performs no access, so it is checked against the values of the accesses performed before it. From the A enable taking effect until path A's read manager begins its first frame, the core takes no new access, so that frame takes the pending set that was checked.
    * - Register access and ``rst_core_n``
-     - While the core is in reset, no access is acknowledged. A request pending then completes after the core leaves reset. This includes an access that the core had taken but not yet acknowledged when the reset was asserted, which is performed again after the reset.
+     - While the core is in reset, no access is acknowledged. A request pending then completes after the core leaves reset. This includes an access that the core had taken but not yet acknowledged when the reset was asserted, which is performed again after the reset. An access whose ``reg_ack`` rose before the reset is complete. Its ``reg_ack`` stays high until the manager drops ``reg_req``, and the core does not perform it again.
    * - Register access and ``rst_reg_n``
      - The access in progress is abandoned on the register side and is never acknowledged. If the core had already taken it, it completes there (a write lands, a read is discarded). After the reset the register side forwards no new request until the core side has finished the old one, so an old acknowledge can never complete a new access.
 
 Resets
 ------
 
-``rst_core_n`` alone returns every core register to its reset value, so both paths stop and the configuration, palettes aside, is lost. ``axi_a_arvalid``, ``axi_b_arvalid``, both ``rready``, every ``pix_`` and ``fault_`` output and ``reg_ack`` of a core-side access are low while it is asserted. The AXI bridge must be reset with the core, because read data still in flight is not accepted afterwards. Palette contents are kept, since the SRAMs have no reset.
+``rst_core_n`` alone returns every core register to its reset value, so both paths stop and the configuration, palettes aside, is lost. ``axi_a_arvalid``, ``axi_b_arvalid``, both ``rready``, every ``pix_`` and ``fault_`` output are low while it is asserted, and ``reg_ack`` does not rise while it is asserted. The AXI bridge must be reset with the core, because read data still in flight is not accepted afterwards. Palette contents are kept, since the SRAMs have no reset.
 
 ``rst_reg_n`` alone resets the register-port handshake only. No configuration is lost, and the core keeps running.
 
 Test mode
 ---------
 
-In shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz, the reset synchronisers are bypassed and every clock gate is open. With ``test_mode`` = 1 and ``scan_en`` = 0 the block works as in functional mode, except that both resets act directly on the flip-flops. A pulse on ``rst_reg_n`` then abandons the register access in progress even when no ``clk_reg`` edge falls inside it. That access is never acknowledged, and if the core has not yet taken it, it is never performed. To return to functional mode, both resets must be asserted before ``test_mode`` falls and held for at least two cycles of each clock afterwards, because the flip-flops hold scan data until then.
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz, the reset synchronisers are bypassed and every clock gate is open. With ``test_mode`` = 1 and ``scan_en`` = 0 the block works as in functional mode, except that both resets act directly on the flip-flops. A pulse on ``rst_reg_n`` then abandons the register access in progress even when no ``clk_reg`` edge falls inside it. That access is never acknowledged, and if the core has not yet taken it, it is never performed. A pulse on ``rst_core_n`` likewise keeps an acknowledge from before it from completing an access, even when no ``clk_reg`` edge falls inside the pulse. To return to functional mode, both resets must be asserted before ``test_mode`` falls and held for at least two cycles of each clock afterwards, because the flip-flops hold scan data until then.
 
 Revision eco1: telltale signatures on visible pixels
 ----------------------------------------------------
@@ -433,7 +441,7 @@ For a record of path A, ``Q_OVERFLOW`` is set in the cycle after the fall of ``p
 
 A queue is full for a record when it holds 64 records in the cycle in which the record arrives, which for path A is the cycle before that fall of ``pix_de``. The checker frees a slot when it removes a record, and the slot can take a record from the next cycle on. A record that arrives in the cycle of the removal, or while the checker is still reading the queue, is dropped and sets the flag in the same cycle as any other dropped record. A record is never held back until a slot is free. The checker reads path A's queue only after path B's record of the same line has been stored, so when path A's queue holds 64 records and path B writes its next record at the end of the line that brings path A's next one, path A's record is dropped. ``Q_OVERFLOW`` is then set in the cycle after the fall of ``pix_de`` on that line, and path A drops every later record until the checker has emptied its queue.
 
-With path B disabled, path A's queue is emptied only by ``rst_core_n`` and by the flush when path B starts. With path B disabled nothing reads path A's queue, so the queue fills after 64 lines and then drops every record, and this sets the flag. The same holds when path A is disabled and enabled again without path B, because its queue keeps its records. While the checker runs and path B writes a record for every line that path A does, path A's queue holds at most ``TRAIL + 1`` records. Path A's queue fills when path A writes ``64 - TRAIL`` records in a row while path B writes none. Its next record is then dropped and sets the flag, after the pairing fault for the exceeded bound, also when path B writes a record at the end of the same line. This happens when path B stops writing records, and when path B drops a frame in which a commit raises ``V_ACTIVE`` by ``64 - TRAIL`` lines or more (see `Fetch`_). The checker reads and removes every record that path B stores, so path B's queue drops no record in operation. Software that wants the flag as an interrupt clears it after ``STATUS.B_CHECK`` reads 1, and then sets ``IRQ_EN.Q_OVERFLOW``.
+With path B disabled, path A's queue is emptied only by ``rst_core_n`` and by the flush when path B starts. With path B disabled nothing reads path A's queue, so the queue fills after 64 lines and then drops every record, and this sets the flag. The same holds when path A is disabled and enabled again without path B, because its queue keeps its records. While the checker runs and path B writes a record for every line that path A does, path A's queue holds at most ``TRAIL + 1`` records. Path A's queue fills when path A writes ``64 - TRAIL`` records in a row while path B writes none. Its next record is then dropped and sets the flag, also when path B writes a record at the end of the same line. This happens when path B stops writing records, and when path B drops a frame in which a commit raises ``V_ACTIVE`` by ``64 - TRAIL`` lines or more (see `Fetch`_). The checker reads and removes every record that path B stores, so path B's queue drops no record in operation. Software that wants the flag as an interrupt clears it after ``STATUS.B_CHECK`` reads 1, and then sets ``IRQ_EN.Q_OVERFLOW``.
 
 Requests that meet in eco2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

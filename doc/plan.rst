@@ -38,7 +38,7 @@ Units
    * - Register file
      - ``reg_file``
      - ``u_reg_file``
-     - Registers, pending set and path B snapshot, palette access, status and interrupt (``clk_core``)
+     - Registers, pending set and path B's settings copies, palette access, status and interrupt (``clk_core``)
    * - Register port
      - ``reg_port``
      - ``u_reg_port``
@@ -75,7 +75,7 @@ Path B differs from path A wherever a common design error could hide.
      - two chained 16-bit steps (16 and 8 for the output)
    * - Frame settings
      - loaded from the pending set
-     - loaded from a separate snapshot of the pending set, taken in the same cycle
+     - loaded from copies of the pending set held for path B, frame by frame
 
 Nothing in the datapath is shared between the paths apart from the wrappers. Both blend forms are proved bit-exact over all 2^24 inputs, and both CRC forms equal to the byte-wise CRC-32, in the reference model (``make model``).
 
@@ -125,9 +125,13 @@ The burst lengths and staging depths are confirmed by the cycle model of each re
 Line records and the check path
 -------------------------------
 
-At the end of each line a path captures its eight signatures into a record register and writes them as four 64-bit words to its queue. The queue stores no line number. It keeps the sequence number of its oldest record, and because a path writes exactly one record per line in order, every stored record's number follows from its position. A record that arrives at a full queue is dropped, and later ones are dropped until the queue has emptied. In normal checking path A's queue holds at most ``TRAIL + 1`` records. The checker flags a pairing fault when it holds ``TRAIL + 3``, which catches a trailing path that has stopped writing records.
+At the end of each line a path captures its eight signatures into a record register and writes them as four 64-bit words to its queue. Each record is tagged with its frame number (two bits) and line number, which pass beside the queue and not through it. Path A's signature unit keeps the tag of its oldest record and one flag per slot for a record of line 0. A record that arrives at a full queue is dropped, and later ones are dropped until the queue has emptied, so the records in a queue are consecutive lines. After a pop the new oldest record is therefore the next line of the same frame, or line 0 of the next frame when its flag is set. The checker takes every record of path B as soon as it is stored and keeps its tag in one of four job entries, so path B's unit keeps no tags.
 
-The checker starts when path B stores a record. It reads that record from path B's queue and the record with the same sequence number from path A's queue, which sit at opposite sides of the die. Its reads have priority over the paths' own record writes, which wait in the record registers. The budget counts from the cycle in which path B's output CRC takes the last pixel pair of the line.
+Two frame bits are enough. Every record that path B stores removes path A's older records, and path B stores at least one record per frame, so path A's oldest record is at most one frame older than path B's. It is also at most one frame newer, because path B stores its last record of a frame at least two lines before path A writes line 0 of the frame after next, and the checker takes a record within a few tens of cycles. The difference lies within -1 to +1 frames, inside the window of -2 to +1 that two bits order.
+
+In normal checking path A's queue holds at most ``TRAIL + 1`` records, but it holds more when path B renders a frame with fewer lines, until path B's next line 0 discards them, so a count of its records cannot tell a trailing path that has stopped. The checker flags a pairing fault instead when path A writes line ``TRAIL + 2`` of the frame after its oldest stored record, or any record of a later frame, which catches a stopped path within one frame and ``TRAIL + 2`` lines.
+
+The checker starts when path B stores a record. It reads that record from path B's queue and the oldest record of path A's queue, which sit at opposite sides of the die, and compares their tags while the first words arrive. When path A's record is older, the checker asks path A's unit to discard the records older than path B's tag, one per cycle, and then looks again. Its reads have priority over the paths' own record writes, which wait in the record registers. The budget counts from the cycle in which path B's output CRC takes the last pixel pair of the line.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +477,7 @@ With 8 or 16-beat index bursts and the same staging the model gives 0.000 and 0.
 Check latency
 ~~~~~~~~~~~~~
 
-The checker starts reading word 0 of both queues in the cycle after path B's record is done and compares sequence numbers meanwhile. Path B's record is done 6 cycles after its output CRC takes the last pixel pair, and queue data arrives 3 cycles after the read (request register, SRAM, register beside the queue), then is registered at the checker. A mismatch in word ``k`` is logged 12 + ``k`` cycles after the last CRC update, and a pairing fault after 8. The worst case is 15 cycles against the limit of 20, and the ``inject`` run measures 14 cycles for its mismatch.
+The checker starts reading word 0 of both queues in the cycle after path B's record is done and compares the tags meanwhile. Path B's record is done 6 cycles after its output CRC takes the last pixel pair, and queue data arrives 3 cycles after the read (request register, SRAM, register beside the queue), then is registered at the checker. A mismatch in word ``k`` is logged 12 + ``k`` cycles after the last CRC update, and a pairing fault after 8. The worst case is 15 cycles against the limit of 20, and the ``inject`` run measures 14 cycles for its mismatch. A discard of ``n`` older records of path A comes first and adds about ``n + 8`` cycles.
 
 Cell count and ``LAYERS``
 ~~~~~~~~~~~~~~~~~~~~~~~~~

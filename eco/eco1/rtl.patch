@@ -1,6 +1,6 @@
 --- a/rtl/signature_a.sv
 +++ b/rtl/signature_a.sv
-@@ -60,7 +60,7 @@
+@@ -65,7 +65,7 @@
    logic [1:0][31:0] tt_data;
    logic [1:0][23:0] out_data;
    logic             crc_enable;
@@ -9,7 +9,7 @@
    logic             line_done;
    logic             resetting;
    logic             crc_restart;
-@@ -75,17 +75,19 @@
+@@ -80,17 +80,19 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        crc_enable    <= 1'b0;
@@ -31,7 +31,7 @@
    // the crc gates stay open in reset, so the registers take their initial value there
    assign crc_restart = line_done || resetting;
  
-@@ -108,7 +110,7 @@
+@@ -113,7 +115,7 @@
  
      clock_gate u_gate_tt (
        .clk         (clk),
@@ -115,7 +115,7 @@
      end
    end
  
-@@ -178,7 +183,7 @@
+@@ -177,7 +182,7 @@
      record[LAYER_BASE] <= {~base_state[0], ~base_state[1]};
      // without the graphics layer its word is zero, as in path A
      record[LAYER_GFX] <= (LAYERS == 3) ? {~gfx_state[0], ~gfx_state[1]} : '0;
@@ -123,4 +123,4 @@
 +    record[LAYER_TT] <= {first_tt[0] ? 32'd0 : ~tt_state[0], first_tt[1] ? 32'd0 : ~tt_state[1]};
      record[LAYER_OUT] <= {~out_state[0], ~out_state[1]};
      rec_line <= line_held;
-     rec_seq <= sequence_number;
+     rec_frame <= frame;

@@ -1,6 +1,6 @@
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -45,6 +45,8 @@
+@@ -47,6 +47,8 @@
    input  logic        b_underflow,
    input  logic        a_axi_error,
    input  logic        b_axi_error,
@@ -9,7 +9,7 @@
  
    // palette ports, shared command
    output logic        pal_a_req,
-@@ -488,6 +490,9 @@
+@@ -548,6 +550,9 @@
    logic [5:0] status_error;
    logic [5:0] status_set;
    logic [5:0] status_clear;
@@ -18,8 +18,8 @@
 +  logic       overflow_clear;
  
    assign status_set = {pending_drop,
-                        a_refused || b_refused || go_refused,
-@@ -498,16 +503,22 @@
+                        a_refused || b_refused || go_refused || a_start_refused || b_start_refused,
+@@ -558,16 +563,22 @@
  
    assign status_clear = write_to(ADDR_STATUS) ? cmd_wdata[5:0] : '0;
  
@@ -45,7 +45,7 @@
    logic       irq_fault_enable;
    logic       irq_enable_clk;
  
-@@ -520,11 +531,13 @@
+@@ -580,11 +591,13 @@
  
    always_ff @(posedge irq_enable_clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -63,7 +63,7 @@
      end
    end
  
-@@ -532,7 +545,8 @@
+@@ -592,7 +605,8 @@
      if (!rst_n) begin
        fault_irq <= 1'b0;
      end else begin
@@ -73,7 +73,7 @@
      end
    end
  
-@@ -555,8 +569,8 @@
+@@ -615,8 +629,8 @@
      unique case (cmd_addr)
        ADDR_CTRL:        read_value[1:0]   = {ctrl_b_en, ctrl_a_en};
        ADDR_COMMIT:      read_value[0]     = go;
@@ -86,7 +86,7 @@
        ADDR_H_ACTIVE:    read_value[11:0]  = pending.h_active;
 --- a/rtl/scanout_lockstep.sv
 +++ b/rtl/scanout_lockstep.sv
-@@ -139,6 +139,8 @@
+@@ -149,6 +149,8 @@
    logic        b_axi_error;
    logic        a_underflow;
    logic        b_underflow;
@@ -95,7 +95,7 @@
  
    logic        pal_a_req;
    logic        pal_b_req;
-@@ -207,6 +209,8 @@
+@@ -221,6 +223,8 @@
      .b_underflow    (b_underflow),
      .a_axi_error    (a_axi_error),
      .b_axi_error    (b_axi_error),
@@ -104,19 +104,19 @@
      .pal_a_req      (pal_a_req),
      .pal_b_req      (pal_b_req),
      .pal_we         (pal_we),
-@@ -282,7 +286,6 @@
+@@ -298,7 +302,6 @@
    logic [1:0][23:0] a_sig_out;
  
    logic             a_rec_done;
 -  logic             a_rec_dropped;
-   logic [7:0]       unused_a_rec_seq;
+   logic [1:0]       a_rec_frame;
    logic [10:0]      a_rec_line;
    logic [6:0]       a_q_count;
-@@ -410,7 +413,6 @@
+@@ -435,7 +438,6 @@
    logic [1:0][23:0] b_sig_out;
  
    logic             b_rec_done;
 -  logic             b_rec_dropped;
-   logic [7:0]       b_rec_seq;
+   logic [1:0]       b_rec_frame;
    logic [10:0]      b_rec_line;
    logic [6:0]       unused_b_q_count;
