@@ -138,7 +138,7 @@ A pairing fault is also reported when path B stops writing records: while path B
 
 A logged fault drives ``fault_valid`` = 1, ``fault_pair``, ``fault_layer`` (0 for a pairing fault), ``fault_lane`` (0 for a pairing fault) and ``fault_line`` (path B's line, or path A's line for discarded records and for a trailing path that stopped writing records), and holds them until software clears the log. A fault found while the log is held sets ``FAULT.OVERRUN``. A fault found in the cycle in which the log is cleared is logged, so a clear never loses a fault.
 
-Check latency is counted from the cycle in which path B's output CRC takes the last pixel pair of a line to the cycle in which ``fault_valid`` rises. It is at most 20 cycles without contention. Both paths' lanes deliver the blended pixel pair of raster cycle ``t`` to their output CRC in cycle ``t + 13``, and path A's pixel pair is on the ``pix_`` pins in cycle ``t + 14``. So path B's last output CRC update for line ``n`` lies exactly 2 cycles before the fall of ``pix_de`` at the end of raster line ``n + TRAIL``, and the check latency equals the cycles from that fall to the rise of ``fault_valid``, plus 2. A discard of ``n`` older records of path A adds about ``n + 8`` cycles.
+Check latency is counted from the cycle in which path B's output CRC takes the last pixel pair of a line to the cycle in which ``fault_valid`` rises. It is at most 20 cycles without contention. Both paths' lanes deliver the blended pixel pair of raster cycle ``t`` to their output CRC in cycle ``t + 13``, and path A's pixel pair is on the ``pix_`` pins in cycle ``t + 14``. So path B's last output CRC update for line ``n`` lies exactly 2 cycles before the fall of ``pix_de`` at the end of raster line ``n + TRAIL``, and the check latency equals the cycles from that fall to the rise of ``fault_valid``, plus 2. When older records of path A are discarded, their pairing fault is logged within that time, and the comparison that follows comes about one cycle later for each discarded record.
 
 Starting path B
 ~~~~~~~~~~~~~~~
@@ -159,7 +159,7 @@ A setting is refused, and ``STATUS.CFG_ERR`` set, when
 
 A write of 1 to ``COMMIT.GO`` while ``GO`` is set, or to an enable that is already set, has no effect and is not checked.
 
-Each check is made against the raster that will show the set. While path A is enabled, that raster has the ``H_TOTAL`` and ``V_TOTAL`` that path A took, and otherwise, also for a write that sets ``A_EN``, it has the register values. An enable held for ``A_IDLE`` or ``B_IDLE`` is checked again when it takes effect, against the pending set, the raster registers and ``TRAIL`` of that moment. If that check fails, the enable is cleared (a failed ``A_EN`` clears ``B_EN`` too), ``CFG_ERR`` is set and the path does not start. A ``COMMIT.GO`` that is set then stays set until the first frame after a later enable takes it.
+Each check is made against the raster that will show the set. While path A runs, from the cycle in which its enable takes effect until it is disabled, that raster has the ``H_TOTAL`` and ``V_TOTAL`` that path A took. Otherwise it has the register values, also while an enable is held for ``A_IDLE`` and for a write that sets ``A_EN``. An enable held for ``A_IDLE`` or ``B_IDLE`` is checked again when it takes effect, against the pending set, the raster registers and ``TRAIL`` of that moment. If that check fails, the enable is cleared (a failed ``A_EN`` clears ``B_EN`` too), ``CFG_ERR`` is set and the path does not start. A ``COMMIT.GO`` that is set then stays set until the first frame after a later enable takes it.
 
 The shortest legal line has ``H_ACTIVE`` = 16 and ``H_TOTAL`` = 40. The shortest legal frame has ``V_ACTIVE`` = 1 and ``V_TOTAL`` = ``TRAIL`` + 1.
 

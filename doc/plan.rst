@@ -477,7 +477,7 @@ With 8 or 16-beat index bursts and the same staging the model gives 0.000 and 0.
 Check latency
 ~~~~~~~~~~~~~
 
-The checker starts reading word 0 of both queues in the cycle after path B's record is done and compares the tags meanwhile. Path B's record is done 6 cycles after its output CRC takes the last pixel pair, and queue data arrives 3 cycles after the read (request register, SRAM, register beside the queue), then is registered at the checker. A mismatch in word ``k`` is logged 12 + ``k`` cycles after the last CRC update, and a pairing fault after 8. The worst case is 15 cycles against the limit of 20, and the ``inject`` run measures 14 cycles for its mismatch. A discard of ``n`` older records of path A comes first and adds about ``n + 8`` cycles.
+The checker starts reading word 0 of both queues in the cycle after path B's record is done and compares the tags meanwhile. Path B's record is done 6 cycles after its output CRC takes the last pixel pair, and queue data arrives 3 cycles after the read (request register, SRAM, register beside the queue), then is registered at the checker. A mismatch in word ``k`` is logged 12 + ``k`` cycles after the last CRC update, and a pairing fault after 8. The worst case is 15 cycles against the limit of 20, and the ``inject`` run measures 14 cycles for its mismatch. A discard of older records of path A logs its pairing fault after 8 cycles, and the comparison that follows comes about one cycle later for each discarded record.
 
 Cell count and ``LAYERS``
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,7 +26,8 @@ foreach lane {0 1} {
 set word_flop [register u_signature_b/tt_update u_signature_b/word_update]
 rename_register $word_flop {u_signature_b/word_update$_DFF_PN0_}
 set sig_valid [[$word_flop findITerm D] getNet]
-set restart [[[instance u_signature_b/u_sequence_gate/u_cell] findITerm GATE] getNet]
+set restart [gate sg13g2_or2_1 u_signature_b/eco1_restart \
+  [list A [value u_signature_b/capture] B [value u_video_timing/b_seq_clear]]]
 foreach lane {0 1} {
   set alpha [lmap bit {24 25 26 27 28 29 30 31} { value u_lanes_b/sig_tt\[[expr {$lane * 32 + $bit}]\] }]
   set low [gate sg13g2_nor4_1 u_signature_b/eco1_alpha_low_$lane \

@@ -27,8 +27,22 @@ set read_pair [gate sg13g2_nor2b_1 u_reg_file/eco2_read_pair [list A $write_enab
 # the flag is set by a dropped record of either path and cleared by writing 1 to STATUS bit 8
 set clear_inverse [gate sg13g2_nand4_1 u_reg_file/eco2_clear_inverse \
   [list A $access B $write_enable C $write_data D $status]]
+
+# Path A's dropped pulse reaches nothing in the base, so the base has no flop for it, and it
+# is built again here, as rec_dropped <= capture && drop of path A's signature unit.
+set queue_count [lmap bit {0 1 2 3 4 5 6} { value u_signature_a/q_count\[$bit\] }]
+set capture [gate sg13g2_nor2b_1 u_signature_a/eco2_capture \
+  [list A [value u_video_timing/a_seq_clear] B_N [value u_signature_a/line_done]]]
+set count_low [gate sg13g2_or4_1 u_signature_a/eco2_count_low \
+  [list A [lindex $queue_count 0] B [lindex $queue_count 1] C [lindex $queue_count 2] D [lindex $queue_count 3]]]
+set count [gate sg13g2_or3_1 u_signature_a/eco2_count \
+  [list A $count_low B [lindex $queue_count 4] C [lindex $queue_count 5]]]
+set drop [gate sg13g2_a21o_1 u_signature_a/eco2_drop \
+  [list A1 [value u_signature_a/dropping] A2 $count B1 [lindex $queue_count 6]]]
+set a_dropped_flop [add_flop {u_signature_a/rec_dropped$_DFF_PN0_} \
+  [gate sg13g2_and2_1 u_signature_a/eco2_rec_dropped_next [list A $capture B $drop]]]
 set dropped [gate sg13g2_or2_1 u_reg_file/eco2_dropped \
-  [list A [value u_signature_a/rec_dropped] B [value u_signature_b/rec_dropped]]]
+  [list A [[$a_dropped_flop findITerm Q] getNet] B [value u_signature_b/rec_dropped]]]
 set flag_flop [add_cell sg13g2_sdfrbpq_1 {u_reg_file/status_overflow$_DFF_PN0_}]
 set flag [odb::dbNet_create $block u_reg_file/status_overflow]
 [$flag_flop findITerm Q] connect $flag
@@ -50,6 +64,7 @@ attach $irq_flop D [gate sg13g2_a21o_1 u_reg_file/eco2_fault_irq [list A1 $flag 
 # new flops on the trees of their neighbours
 settle_flop $flag_flop [register {u_reg_file/status_error[0]}]
 settle_flop $enable_flop [register {u_reg_file/irq_enable[0]}]
+settle_flop $a_dropped_flop [register u_signature_a/dropping]
 place_rest
 
 source $::env(BLOCK_FLOW_DIR)/eco_finish.tcl
