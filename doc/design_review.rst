@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed twice against the requirements alone before the RTL was written, and again for each later change of the architecture, by working concrete cases through it. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 First review
 ------------
@@ -238,3 +238,60 @@ These checks of revision eco12 found no fault:
 * The reset values of ``STATUS`` and ``IRQ_EN`` and the ``fault_irq`` rule against Registers in eco2. For path A's dropped record the flag is set in the cycle after the fall of ``pix_de`` and ``fault_irq`` rises one cycle later.
 * The eco2 rows for a clear in the drop cycle, drops of both paths, the flush when path B starts and the fault log clear. eco1 changes none of them.
 * A telltale palette write that the core had taken when ``rst_reg_n`` is asserted. It lands, as the base rule says, and its outcome is that of the eco1 row.
+
+Pairing, path B's settings and the register port
+------------------------------------------------
+
+Five defects found at the ports after release 2.0 changed the architecture in three places: line records are paired by frame and line number with tags kept beside the queues, path B's settings are held frame by frame, and the register port sees the core's reset. The changed plan was reviewed against the requirements, the plan and the interface specification alone, without the RTL or the bench, by working cases step by step. The review read a draft of the plan's text, and the fix column says where the RTL already did what the draft left unsaid. Each case has a check in the bench, written from the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - Path A runs alone and its lanes start frame N, which arms the hold of path B's copy for N. Software commits a new set and sets ``CTRL.B_EN`` before path A begins N+1, which becomes path B's first frame. If the hold stayed armed, path B's read manager would take N's settings for its first frame, and checking would start with a mismatch and pairing faults. The same holds for ``CTRL`` = 3 after an earlier run of path A.
+     - high
+     - The hold is armed only from path B's first frame on, at the flush of path A's queue, and is cleared when ``B_EN`` clears. The plan's text now says that path B's read manager takes a frame's settings once path A has begun that frame.
+     - ``trail`` (a new set with ``V_ACTIVE`` 6 to 4 and new addresses committed before ``B_EN``, and ``CTRL`` = 3 after a run of path A with other settings)
+   * - DR-36
+     - Path B is disabled while its record of a line is being written, or in the active part of a line, which a disable cuts and which still writes its record. Nothing reads that record. If path B's queue kept it, the next start of path B would compare it with path A's first record and every later line would be read one record late.
+     - high
+     - Path B's queue is emptied when path B's raster starts its first frame, as path A's is at path A's start of that frame. The specification says so in Starting path B.
+     - ``trail``, path B disabled at 18 points around the end of its line 0 and enabled again, three frames each
+   * - DR-37
+     - The manager holds ``reg_req`` high after ``reg_ack`` of a ``CTRL`` write, and ``rst_core_n`` is asserted. If the register port took the cleared acknowledge synchroniser as an access still waiting, it would raise its request again after the reset and the core would write ``CTRL`` a second time.
+     - medium
+     - Only an access whose ``reg_ack`` has not risen raises its request again after a core reset. ``reg_ack`` and the handshake state are reset by ``rst_reg_n`` alone, so an acknowledged access keeps ``reg_ack`` high until ``reg_req`` falls. Requests that meet says so.
+     - ``core_reset``, a 12-cycle core reset while an acknowledged ``CTRL`` = 1 write holds ``reg_req``, and the reset swept over whole ``IRQ_EN`` reads and writes
+   * - DR-38
+     - The draft of the specification still paired by sequence number, bounded path A's queue by a count, kept the pairing faults until a restart of path B, and let a dropped record follow "the pairing fault for the exceeded bound". With ``V_ACTIVE`` 1080 and ``TRAIL`` 2, path A's queue fills at its line 74 after path B stops, about 1,030 lines before the new stopped-path rule fires.
+     - medium
+     - Checking, Fetch, Starting path B and Overflow flag give the new rules, and the stopped-path fault names path A's line that fired it. The sentence on the order of the drop and the fault is gone.
+     - a change of text
+   * - DR-39
+     - Shortest frames (``H_TOTAL`` 40, ``V_TOTAL`` 2, ``V_ACTIVE`` 1, ``TRAIL`` 1) with a commit every frame. Path B's read manager can begin frame M+1 close to the cycle in which its lanes start M, when the hold of M is released. If it saw the hold still set, every frame would be rendered with the previous frame's settings. Likewise ``B_EN`` taking effect in the cycle in which path A's read manager begins a frame could make path B's raster and read manager disagree on the first frame.
+     - low
+     - A read manager begins a frame no earlier than the cycle after its lanes start the previous one, and path B's start is held for one cycle at path A's frame start, so the first frame is the same for both.
+     - ``short``, ten commits in ten shortest frames with every pixel checked, and ``CTRL`` = 3 written at 41 points around a frame begin of path A
+   * - DR-40
+     - ``COMMIT.GO`` written while ``CTRL.A_EN`` is held for ``A_IDLE`` after ``V_TOTAL`` was raised. Checked against the previous run's raster, a set that the new raster shows would be refused.
+     - low
+     - Path A's taken raster is used only while path A runs, from the cycle in which its enable takes effect. While the enable is held the registers are used. Settings says so.
+     - ``short``, a ``V_ACTIVE`` 12 commit with ``V_TOTAL`` written 20 while the enable waits
+   * - DR-41
+     - The draft gave a comparison after a discard of ``n`` records as about ``n + 8`` cycles and the normal check latency as 14 cycles. The tag decision is taken in cycle 7 and the pairing fault logged in cycle 8, so a comparison after a discard comes at ``n + 13 + k`` at the earliest for word ``k``, and the normal worst case is 15.
+     - low
+     - The plan gives the worst case of 15 cycles and says that a discard logs its pairing fault after 8 cycles and delays the comparison by about one cycle per discarded record. The pairing fault holds the log, so the later comparison shows only in ``FAULT.OVERRUN``.
+     - ``inject`` measures 14 cycles. The delay after a discard is not measured
+   * - DR-42
+     - Path B stops writing records after frame F and resumes at frame F+3. Two frame bits order F+3 as newer than F, so path A's stale records count as newer and path B's records are discarded for a frame, and in frame F+4 path A's (F, x) is compared with path B's (F+4, x), until path A's queue has emptied.
+     - low
+     - None. The stopped-path fault is logged first, and pairing recovers once path A's queue has emptied, within about two frames. Path B cannot stop writing records while it is enabled, since its raster runs whatever its port does, so no pin sequence reaches the case. It is listed in the README.
+     - not covered
+
+These claims of the changed plan were worked through and held: path B's raster takes path A's frame number while path A is still in that frame, down to ``V_TOTAL`` = ``TRAIL`` + 1; path A's oldest record is never more than one frame older or newer than path B's record, so two frame bits order them; the line-0 flags give the right tag after every pop, also with ``V_ACTIVE`` 1, a queue that drops until it is empty and a queue emptied by a discard; a frame that path B renders shorter or longer than path A's costs only its own lines; the stopped-path rule does not fire on a shorter frame of path B; four job entries suffice; the normal check latency is 14 to 15 cycles; the two settings copies suffice with a commit every frame, a frame that either path drops and a commit in the cycle of a frame begin; a core reset in every other phase of an access performs the access afresh after the reset; and an enable held for ``A_IDLE`` or ``B_IDLE`` is checked again when it takes effect.

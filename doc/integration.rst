@@ -43,7 +43,7 @@ The bridge must be reset together with ``rst_core_n``. A core reset in mid-traff
 Resets and test mode
 --------------------
 
-Both resets are asynchronous inputs, released inside the block through two-stage synchronisers. They may be released in either order. To leave scan shift, both resets must be asserted before ``test_mode`` falls and held for at least two cycles of each clock afterwards, because the flip-flops hold scan data until then.
+Both resets are asynchronous inputs, released inside the block through two-stage synchronisers. ``rst_core_n`` also has a synchroniser on ``clk_reg``, through which the register port sees the core's reset. They may be released in either order. To leave scan shift, both resets must be asserted before ``test_mode`` falls and held for at least two cycles of each clock afterwards, because the flip-flops hold scan data until then.
 
 Clocks
 ------

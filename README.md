@@ -8,6 +8,8 @@ The routed layout of the base revision of release 2.0, rendered from run r30's G
 
 **Release 2.0 is signed off: run r32 at commit eea3814.** One `make signoff` from a fresh clone with an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision (scan shift, both reset simulations, the clock report and the pin margin report; for the base also the checker proof, the floorplan check and the chip grid) and wrote the views of all four, 34 steps of 34, in 3 h 51 min (`runs/r32_release.rst`). Its base has the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction: the clock network takes 24.35 mW against 40.6 mW in release 1.1, and skew is 0.409 ns against 0.589 ns. eco1, eco2 and eco12 are rebuilt on it by their scripts, with every ECO net within the global route's margins after routing. Every figure of r32 that `runs/signoff.csv` holds equals that of the records r30 (base) and r31 (revisions) to the record's six digits. The items still open are listed below. `tb/pending` is empty.
 
+**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. The mended RTL has not yet been laid out and signed off: the figures of the tables below are those of release 2.0, whose RTL carries the five defects.
+
 The releases before it stay buildable: **release 1.1** is run r24 at commit 074a3c0 (30 steps of 30, 2 h 44 min) and release 1.0 is run r20 at commit e3ad086. Each release is rebuilt from a clean checkout of its commit with `make signoff` (release 2.0 about 3 h 50 min on this machine, 1.1 and 1.0 about 2 h 45 min).
 
 | Release | Commit | Run | What it changed |
@@ -18,7 +20,7 @@ The releases before it stay buildable: **release 1.1** is run r24 at commit 074a
 
 ## RTL freeze
 
-The RTL is frozen at commit 06bd796, with one later change that alters no logic: the checker's module was renamed from `checker`, which is a SystemVerilog keyword and so could only be written as the escaped identifier `\checker`, to `cross_checker` (file `rtl/cross_checker.sv`), and its instance keeps the name `u_checker`. The outline is fixed from its synthesis: a core of 2,830.08 x 1,890.00 um and a die of 2,850.08 x 1,910.00 um (`CORE_SIZE` in `flow/config.mk`, derivation in `doc/plan.rst`). Later RTL changes need a reason from a report, a review or a failing test. The late changes live as patches in `eco/` and leave the frozen RTL alone.
+The RTL was frozen at commit 06bd796, with one later change that alters no logic: the checker's module was renamed from `checker`, which is a SystemVerilog keyword and so could only be written as the escaped identifier `\checker`, to `cross_checker` (file `rtl/cross_checker.sv`), and its instance keeps the name `u_checker`. The outline is fixed from its synthesis: a core of 2,830.08 x 1,890.00 um and a die of 2,850.08 x 1,910.00 um (`CORE_SIZE` in `flow/config.mk`, derivation in `doc/plan.rst`). Later RTL changes need a reason from a report, a review or a failing test. The late changes live as patches in `eco/` and leave the RTL alone. The five mends after release 2.0 change the RTL itself, since every revision carried the defects, so all four revisions are laid out again from the mended RTL with the same outline, and eco1's and eco2's patches and scripts are carried onto it.
 
 ## Targets
 
@@ -101,11 +103,12 @@ The figures are those of the record run r31 on r30's base (files of commit e74ec
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`) with the sections of the two late changes and of the part with both, the plan with its sizes, the derived SRAM clock lead and the clock tree of release 2.0 (`doc/plan.rst`), the review table with the review of both late changes and of the combined specification (`doc/design_review.rst`, every finding closed), the reference model with its proofs and a revision option, the RTL (frozen), the self-checking testbench (eleven runs, both figures at target, locked with release 2.0's work), the read managers' unit benches, coverage and mutation testing in CI, the proof of the signature queues at a full queue (`make queue-formal`, in CI), constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin with sized buffers and no dummy loads, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts with logic sized on the global route, antenna diodes before routing and new flops hung by clock arrival, their planted faults, the views of all four revisions (`make views`) with the supply stripes as pins of the abstract and the chip grid on it (`make top-grid`), releases 1.0 (run r20), 1.1 (run r24) and 2.0 (run r32), and the integration notes (`doc/integration.rst`).
+Closed: the specification (`doc/interface.rst`) with the sections of the two late changes and of the part with both, the plan with its sizes, the derived SRAM clock lead and the clock tree of release 2.0 (`doc/plan.rst`), the review table with the review of both late changes and of the combined specification (`doc/design_review.rst`, every finding closed), the reference model with its proofs and a revision option, the RTL with the five mends after release 2.0, the self-checking testbench (eleven runs, both figures at target, with a test of each mend and of each case of the review of the mends), the read managers' unit benches, coverage and mutation testing in CI, the proof of the signature queues at a full queue (`make queue-formal`, in CI), constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin with sized buffers and no dummy loads, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts with logic sized on the global route, antenna diodes before routing and new flops hung by clock arrival, their planted faults, the views of all four revisions (`make views`) with the supply stripes as pins of the abstract and the chip grid on it (`make top-grid`), releases 1.0 (run r20), 1.1 (run r24) and 2.0 (run r32), and the integration notes (`doc/integration.rst`).
 
 Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, and then the release run r32 of all four (34 of 34 steps), the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the views of all four revisions build from r30's and r31's databases, and again in the release run r32, which also ran the chip grid on the base's new abstract and passed. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
 Open:
+- The layout and sign-off of the mended RTL for all four revisions, and a release of it.
 - ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
 - Why `report_check_types -violators` leaves out a pin whose capacitance is a fraction of a fF over its (scaled) limit was not found. The margin rounds no longer depend on it: they look 3 points inside the margin (`REPAIR_MARGIN_GUARD`), since OpenSTA takes each load's larger capacitance and read one SRAM output of r28 1.3 points of its limit above the flow's own figure (run record r30).
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
@@ -115,12 +118,16 @@ Open:
 
 These were found by bench probes, unit benches, flow runs and reasoning, and are not fixed.
 
-- A frame that path B drops after a long stall on port B is rendered with the previous frame's settings. If a commit that changes `V_ACTIVE` takes effect in that frame, the two record sequences fall out of step, and the checker reports pairing faults until path B is disabled and enabled again (specified in `doc/interface.rst`, Fetch, and checked by the bench's `axi` run).
-- After a resynchronisation, path B begins with the newest settings that path A has taken and path B has not, so a frame can be rendered with the previous frame's settings when settings change from frame to frame. This was seen once in a probe of path B alone that is not committed, and no committed bench reaches it.
+- A frame that path B drops after a long stall on port B is rendered with an earlier frame's settings. Its lines give mismatches or pairing faults, and path A's lines that path B does not render are discarded with one pairing fault at path B's next line 0. If path A's frame has `64 - TRAIL` or more lines than path B's, path A's queue fills first, and up to `TRAIL + 1` lines at the start of the next frame also give pairing faults (specified in `doc/interface.rst`, Fetch, and checked by the bench's `axi` run).
+- If path A resynchronises after beginning a frame and a `COMMIT.GO` is taken between its two begins of that frame, path B can hold the earlier set, and that frame mismatches while path A underflows. Later frames are in step. Found by reasoning, and no bench run reaches it.
+- After path B has stopped writing records for three frames or more, two frame bits order path A's stale records wrongly until path A's queue has emptied, so pairing recovers only within about two frames after the stopped-path fault (DR-42). Path B writes records whenever its raster runs, so no pin sequence reaches this. The stopped-path fault fires within one frame and `TRAIL + 2` lines, later than the count of release 2.0 (`TRAIL + 3` records).
+- Two mutants of the pairing logic survive the bench, because no pin sequence reaches them: a discard of path A's older records within the frame of path B's record (path B's records always arrive in line order behind path A's), and the trigger of the stopped-path fault. The queue proof and the checker proof cover both.
+- A disable no longer flags the takes of pixels that were already in the lanes' pipeline (7 cycles in path A, 4 in path B), so a word that was really late in those last cycles before a disable is not reported either. Those pixels are never shown or compared. That the stale takes after a disable cannot reach a restarted read manager rests on the register port's access time (26 and 28 cycles measured from the disable to the earliest restart), not on a proof.
+- Path A's dropped-record pulse reaches nothing in the base, since the checker no longer reads it, so the base has no flop for it. eco2's script builds the flop and its logic again from the unit's queue count, as its patched RTL has it.
 - A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
 - A long stall inside one frame that stays under the late-word limit can leave the read manager still fetching at the next frame start, which then drops that whole frame.
 - The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the read managers' unit benches (`make unit`, `tb/unit/`), which show both limits exactly and the resynchronisation one word beyond them. The project bench does not reach them.
-- The watchdog for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench. Likewise a record that reaches a full queue in the very cycle of the checker's pop is covered only by the queue proof, because the checker reads path A's queue only after path B's record is stored.
+- The stopped-path fault for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench. Likewise a record that reaches a full queue in the very cycle of the checker's pop is covered only by the queue proof, because the checker reads path A's queue only after path B's record is stored.
 - The repair stage's stamp of r26 was set by hand for the database of its first margin round. r28 rebuilt the stage from the router's result with the committed margin rounds.
 - `irq_overflow_enable`, eco2's new flop on the gate of `IRQ_EN`, stands about 570 um from that gate's leaves, so its leaf was found only with the reach widened to 1,200 um. Its arrival lies inside the clock's window.
 - eco12's bench runs eco1's `telltale` test after eco2's `queue_flag` test in one run, after a reset of both domains. That test starts one cycle later against the clocks than in eco1's own run, and in gate-level simulation only the first test of the run starts from the power-up states.
