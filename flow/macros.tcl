@@ -107,6 +107,9 @@ foreach side {a b} {
       set orient [expr {$facing eq "down" ? "MY" : "R180"}]
     }
     place_at $inst $x $y $orient
+    if { $side eq "b" && $index == [llength $column] - 1 } {
+      set queue_b [list $x $y]
+    }
 
     if { $previous ne "" } {
       lassign $previous upper_bottom upper_width
@@ -130,3 +133,13 @@ foreach side {a b} {
 foreach box $mouths {
   create_blockage -region $box -soft
 }
+
+# band under path B's queue
+# A cell in the band under a queue reaches the logic above it only around the macro, which
+# the placer's wire estimates do not see: in r33 path B's telltale CRC loop spread into this
+# band and missed setup by 2.9 ns after detailed routing. The east end stays open for the
+# pixel output's registers beside their pins. Under path A's queue the register port and the
+# clk_reg tree sit by their pins on purpose.
+set pixel_reach 250.0
+lassign $queue_b queue_x queue_y
+create_blockage -region [list $queue_x $core_yl [expr {$core_xh - $pixel_reach}] $queue_y] -soft
