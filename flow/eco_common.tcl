@@ -129,8 +129,24 @@ proc tap { net } {
       }
     }
   }
+  # A net full of antenna diodes and loads gets a buffer, which takes over its scan data load,
+  # timed only in shift mode, and gives room for the new load.
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" } {
+      set name [file dirname [plain_name [$iterm getInst]]]/${::revision}_tap_[incr ::tap_count]
+      set buffer [add_cell sg13g2_buf_1 $name]
+      [$buffer findITerm A] connect $net
+      set out [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      [output_iterm $buffer] connect $out
+      move_load $iterm $out
+      place_beside $buffer
+      utl::info FLW 812 "eco: [plain_name $net] is full, so $name takes its scan data load"
+      return $out
+    }
+  }
   utl::error FLW 982 "eco: no room on [plain_name $net] or the buffers it drives"
 }
+set tap_count 0
 
 # placement
 proc centre { inst } {

@@ -363,5 +363,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 0 markers, LVS clean; SIGNOFF PASS for all four, 34 of 34 steps, planted faults 2 of 2, 2 of 2 and 4 of 4
      - every figure of ``runs/signoff.csv`` equal to r30's and r31's to six digits; clock power 24.31 to 24.36 mW, skew 0.409 to 0.410 ns; 3 h 51 min
      - :doc:`r32_release`
+   * - r33
+     - 5dc38b6 (the mended RTL), empty build
+     - ``make final`` to GDS; no sign-off
+     - -2.852 after routing, +0.102 after the repair's margin rounds (flow's extraction)
+     - -6.7 after the timing repair
+     - +0.152 (slow), flow's extraction
+     - 0
+     - 0 after detailed routing
+     - 53,139 cells at synthesis; path B's telltale CRC loop in the band under path B's queue
+     - :doc:`r33_band_detour`
 
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.
