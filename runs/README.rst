@@ -373,5 +373,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 0 after detailed routing
      - 53,139 cells at synthesis; path B's telltale CRC loop in the band under path B's queue
      - :doc:`r33_band_detour`
+   * - r34
+     - 8b73d1b, empty build
+     - ``make final``, then sign-off of the base with ``--record`` and its own checks in ``make signoff``
+     - +0.234, sign-off
+     - 0
+     - +0.053, sign-off
+     - 0
+     - 0 markers, LVS clean; SIGNOFF PASS, 28 passed
+     - 77,197 placed cells; clock power 23.13 mW, skew 0.394 ns
+     - :doc:`r34_mended_base`
 
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

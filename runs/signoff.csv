@@ -1,19 +1,19 @@
 name,figure,value
 scanout_lockstep-base,bench_check_latency_cycles,14
 scanout_lockstep-base,bench_pixels_per_cycle,2
-scanout_lockstep-base,cell_area_um2,1.3921e+06
+scanout_lockstep-base,cell_area_um2,1.40362e+06
 scanout_lockstep-base,core_area_um2,5.33725e+06
 scanout_lockstep-base,die_area_um2,5.44365e+06
-scanout_lockstep-base,excepted_endpoints,3556
+scanout_lockstep-base,excepted_endpoints,3530
 scanout_lockstep-base,exceptions,16
-scanout_lockstep-base,hold_slack_ns,0.051214
+scanout_lockstep-base,hold_slack_ns,0.052942
 scanout_lockstep-base,max_delays_ns,8.4
 scanout_lockstep-base,period_ns,8.417
-scanout_lockstep-base,power_mw,65.8314
-scanout_lockstep-base,setup_slack_ns,0.392099
-scanout_lockstep-base,synth_cells,54007
-scanout_lockstep-base,timed_endpoints,51128
-scanout_lockstep-base,wire_length_um,4.27896e+06
+scanout_lockstep-base,power_mw,64.4882
+scanout_lockstep-base,setup_slack_ns,0.2336
+scanout_lockstep-base,synth_cells,53123
+scanout_lockstep-base,timed_endpoints,51893
+scanout_lockstep-base,wire_length_um,4.23933e+06
 scanout_lockstep-eco1,bench_check_latency_cycles,14
 scanout_lockstep-eco1,bench_pixels_per_cycle,2
 scanout_lockstep-eco1,cell_area_um2,1.39431e+06

@@ -2,13 +2,13 @@
 
 A dual-path display scanout lockstep checker for a 130 nm automotive instrument-cluster display controller, in IHP SG13G2. It scans out one 2880 x 1080, 60 Hz panel at two pixels per 118.8 MHz core cycle. Path A fetches a base layer and two indexed layers over AXI, blends them and drives the panel. Path B, a second fetch-and-blend path of different design, renders every line again 1 to 8 lines later. Both reduce each line to CRC-32 signatures, and the checker logs the layer, lane and line of the first mismatch on the fault outputs. The block is flat, with 16 SRAM macros.
 
-![routed layout, runs r30 and r32](runs/pictures/r30_final.png)
+![routed layout, run r34](runs/pictures/r34_final.png)
 
-The routed layout of the base revision of release 2.0, rendered from run r30's GDS; the release run r32 rendered the same picture byte for byte: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue.
+The routed layout of the base revision of the mended RTL, rendered from run r34's GDS: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue. The band under path B's queue (south-east) is kept free of logic but for the pixel output at its east end.
 
 **Release 2.0 is signed off: run r32 at commit eea3814.** One `make signoff` from a fresh clone with an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision (scan shift, both reset simulations, the clock report and the pin margin report; for the base also the checker proof, the floorplan check and the chip grid) and wrote the views of all four, 34 steps of 34, in 3 h 51 min (`runs/r32_release.rst`). Its base has the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction: the clock network takes 24.35 mW against 40.6 mW in release 1.1, and skew is 0.409 ns against 0.589 ns. eco1, eco2 and eco12 are rebuilt on it by their scripts, with every ECO net within the global route's margins after routing. Every figure of r32 that `runs/signoff.csv` holds equals that of the records r30 (base) and r31 (revisions) to the record's six digits. The items still open are listed below. `tb/pending` is empty.
 
-**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. The mended RTL has not yet been laid out and signed off: the figures of the tables below are those of release 2.0, whose RTL carries the five defects.
+**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. **The base revision of the mended RTL is signed off in record run r34** (commit 8b73d1b, `make signoff` with `--record` from an empty build): SIGNOFF PASS with 28 checks passed, setup +0.234 ns, hold +0.053 ns, clock power 23.13 mW, and its ten own steps passed (scan shift, both reset simulations, the checker proof, the floorplan check, the clock and margin reports, the views and the chip grid). The first layout of the mended RTL, r33, missed setup under path B's queue and was set aside (`runs/r33_band_detour.rst`). eco1, eco2 and eco12 of the mended RTL are being built and signed off in the same run, so the revision figures below are still release 2.0's. No release of the mended RTL has been made.
 
 The releases before it stay buildable: **release 1.1** is run r24 at commit 074a3c0 (30 steps of 30, 2 h 44 min) and release 1.0 is run r20 at commit e3ad086. Each release is rebuilt from a clean checkout of its commit with `make signoff` (release 2.0 about 3 h 50 min on this machine, 1.1 and 1.0 about 2 h 45 min).
 
@@ -24,34 +24,36 @@ The RTL was frozen at commit 06bd796, with one later change that alters no logic
 
 ## Targets
 
-Figures of the base revision from record run r30 (files of commit b6a8728), which the release run r32 (commit eea3814) gave again: sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` and pin margins from `make margin`, each on sign-off's extraction of each corner, and release 1.1's (r24) beside them. Where a figure of r30 is not given, it is r26's (files of commit 1d319be), whose flow r30 repeats up to the repair.
+Figures of the base revision of the mended RTL from record run r34 (files of commit 8b73d1b): sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` and pin margins from `make margin`, each on sign-off's extraction of each corner, with release 2.0's (record run r30, RTL before the mends) beside them.
 
-| Target | Limit | r30 | Release 1.1 (r24) | Source |
+| Target | Limit | r34 | Release 2.0 (r30) | Source |
 |---|---|---|---|---|
-| Setup, slow corner, `func` and `shift` | 0 | +0.392 ns | +0.394 ns | sign-off `slack` |
-| Hold, every corner | 0 | +0.051 ns | +0.054 ns | sign-off `slack` |
-| Clock network power, workload, typical corner | 28.0 mW (goal) | 24.35 mW | 40.60 mW | sign-off `goals` |
-| Power, workload, typical corner | none | 65.83 mW | 82.17 mW | sign-off `power` |
-| Clock insertion delay, slow | release 1.1's 2.535 ns | 2.410 ns (1.614 typical, 1.168 fast) | 2.535 ns | `scripts/clock_report.tcl` |
-| Clock skew, slow (`clk_core`) | 0.55 ns (limit 0.6) | 0.409 ns (0.302 typical, 0.245 fast); `clk_reg` 0.086 ns | 0.589 ns | `scripts/clock_report.tcl` |
-| Port registers about their mean | 0.5 ns | 0.117 ns worst of 411 (`clk_core`), 0.040 ns of 82 (`clk_reg`), slow | 0.134 ns | sign-off `clocks` |
-| Clock pin slew, typical | 150 ps | 102 ps | 92 ps | sign-off `clocks` |
-| SRAM clock lead, slow | 0.5 to 1.2 ns (DR-8) | 22 of 22 pins inside | 22 of 22 | `scripts/clock_report.tcl` |
-| Slew, within the repair's 15% margin | Liberty and SDC limits | 0.485 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[1]` (81.5%); `make margin` passes | 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]` (97%) | sign-off `electrical` |
-| Capacitance, within the repair's 15% margin | Liberty and SDC limits | 52.99 of 64 fF at `u_signature_b/u_queue/u_macro/A_DOUT[34]` (82.8%); `make margin` passes | 297.1 of 300 fF at `fanout31641/X` (99%) | sign-off `electrical` |
+| Setup, slow corner, `func` and `shift` | 0 | +0.234 ns | +0.392 ns | sign-off `slack` |
+| Hold, every corner | 0 | +0.053 ns | +0.051 ns | sign-off `slack` |
+| Clock network power, workload, typical corner | 28.0 mW (goal) | 23.13 mW | 24.35 mW | sign-off `goals` |
+| Power, workload, typical corner | none | 64.49 mW | 65.83 mW | sign-off `power` |
+| Clock insertion delay, slow | release 1.1's 2.535 ns | 2.295 ns (1.519 typical, 1.094 fast) | 2.410 ns | `scripts/clock_report.tcl` |
+| Clock skew, slow (`clk_core`) | 0.55 ns (limit 0.6) | 0.394 ns (0.280 typical, 0.232 fast); `clk_reg` 0.149 ns | 0.409 ns | `scripts/clock_report.tcl` |
+| Port registers about their mean | 0.5 ns | 0.107 ns worst of 411 (`clk_core`), 0.085 ns of 82 (`clk_reg`), slow | 0.117 ns | sign-off `clocks` |
+| Clock pin slew, typical | 150 ps | 100 ps | 102 ps | sign-off `clocks` |
+| SRAM clock lead, slow | 0.5 to 1.2 ns (DR-8) | 22 of 22 pins inside (0.736 to 1.010 ns) | 22 of 22 | `scripts/clock_report.tcl` |
+| Slew, within the repair's 15% margin | Liberty and SDC limits | 0.482 of 0.595 ns at `u_signature_b/u_queue/u_macro/A_DIN[41]` (81.0%); `make margin` passes | 0.485 of 0.595 ns (81.5%) | sign-off `electrical` |
+| Capacitance, within the repair's 15% margin | Liberty and SDC limits | 50.53 of 64 fF at `u_signature_a/u_queue/u_macro/A_DOUT[37]` (79.0%); `make margin` passes | 52.99 of 64 fF (82.8%) | sign-off `electrical` |
 | Fanout | 8 | 8 of 8 | 8 of 8 | sign-off `electrical` |
 | Throughput, 2880 pixels, 400 cycles of read latency | 2.0 pixels per cycle | 2.000 | 2.000 | bench `workload` |
 | Check latency | 20 cycles | 14 cycles | 14 | bench `inject` |
 | Outline | 1.5:1, fixed at RTL freeze | die 2,850.08 x 1,910.00 um | the same | sign-off `goals` |
-| Cells | about 31,000 | 54,007 at synthesis; 77,553 placed cells after routing, fill aside (r26: 77,541 instances, 4,323 of them antenna diodes) | 78,286, 4,349 diodes | r26, r14 |
-| Scan | 8 chains within 10% | 8 chains of 1,431 or 1,432 flops, 25 of 25 shift checks | the same | `scripts/scan_shift` |
-| Static IR drop | 2% per rail | 0.107% worst rail (VSS) | 0.133% | sign-off `ir` |
+| Cells | about 31,000 | 53,123 at synthesis; 77,197 placed cells after routing, fill aside | 54,007; 77,553 | sign-off `size`, `placement` |
+| Scan | 8 chains within 10% | 8 chains of 1,455 or 1,456 flops, 25 of 25 shift checks | 1,431 or 1,432 | `scripts/scan_shift` |
+| Static IR drop | 2% per rail | 0.088% worst rail (VSS) | 0.107% | sign-off `ir` |
 | DRC | no marker | none in the kit's main rules; extra rules not run (below) | the same | sign-off `drc` |
 | LVS, antennas, routing | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
 | Layout netlist against the synthesised netlist | equivalent | proved, with `scan_en` at 0 and the eight `scan_out` pins left out | the same | sign-off `equiv` |
-| Synthesised netlist against the RTL | equivalent | proved but for path A's graphics blend sums (`gfx_sum`), 117 of 38,213 compare points, which rest on 20,000 random cycles; `scan_en` at 0, `scan_out` left out | the same | sign-off `rtl` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | the same | sign-off `coverage` |
-| Mutants | 85% and 70% | 30 of 30, 20 of 20 | the same | sign-off `mutants` |
+| Synthesised netlist against the RTL | equivalent | proved but for path A's graphics blend sums (`gfx_sum`), 121 of 38,805 compare points, which rest on 20,000 random cycles; `scan_en` at 0, `scan_out` left out | 117 of 38,213 | sign-off `rtl` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | 99.7%, 99.0% | sign-off `coverage` |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20; the two survivors are listed below | 30 of 30, 20 of 20 | sign-off `mutants` |
+
+The split of the clock power below is release 2.0's and was not made again for r34.
 
 Where the clock power goes, from `scripts/clock_power` on sign-off's own power table (records r25 and r26):
 
@@ -108,7 +110,7 @@ Closed: the specification (`doc/interface.rst`) with the sections of the two lat
 Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, and then the release run r32 of all four (34 of 34 steps), the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the views of all four revisions build from r30's and r31's databases, and again in the release run r32, which also ran the chip grid on the base's new abstract and passed. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
 Open:
-- The layout and sign-off of the mended RTL for all four revisions, and a release of it.
+- eco1, eco2 and eco12 of the mended RTL, which run r34 is building and signing off, and a release of the mended RTL.
 - ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
 - Why `report_check_types -violators` leaves out a pin whose capacitance is a fraction of a fF over its (scaled) limit was not found. The margin rounds no longer depend on it: they look 3 points inside the margin (`REPAIR_MARGIN_GUARD`), since OpenSTA takes each load's larger capacitance and read one SRAM output of r28 1.3 points of its limit above the flow's own figure (run record r30).
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
