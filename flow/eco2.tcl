@@ -29,7 +29,8 @@ set clear_inverse [gate sg13g2_nand4_1 u_reg_file/eco2_clear_inverse \
   [list A $access B $write_enable C $write_data D $status]]
 
 # Path A's dropped pulse reaches nothing in the base, so the base has no flop for it, and it
-# is built again here, as rec_dropped <= capture && drop of path A's signature unit.
+# is built again here, as rec_dropped <= capture && drop of path A's signature unit. The full
+# queue is q_count == 64 exactly, since the proofs of equivalence also see counts above 64.
 set queue_count [lmap bit {0 1 2 3 4 5 6} { value u_signature_a/q_count\[$bit\] }]
 set capture [gate sg13g2_nor2b_1 u_signature_a/eco2_capture \
   [list A [value u_video_timing/a_seq_clear] B_N [value u_signature_a/line_done]]]
@@ -37,8 +38,10 @@ set count_low [gate sg13g2_or4_1 u_signature_a/eco2_count_low \
   [list A [lindex $queue_count 0] B [lindex $queue_count 1] C [lindex $queue_count 2] D [lindex $queue_count 3]]]
 set count [gate sg13g2_or3_1 u_signature_a/eco2_count \
   [list A $count_low B [lindex $queue_count 4] C [lindex $queue_count 5]]]
+set full [gate sg13g2_nor2b_1 u_signature_a/eco2_full [list A $count B_N [lindex $queue_count 6]]]
+set occupied [gate sg13g2_or2_1 u_signature_a/eco2_occupied [list A $count B [lindex $queue_count 6]]]
 set drop [gate sg13g2_a21o_1 u_signature_a/eco2_drop \
-  [list A1 [value u_signature_a/dropping] A2 $count B1 [lindex $queue_count 6]]]
+  [list A1 [value u_signature_a/dropping] A2 $occupied B1 $full]]
 set a_dropped_flop [add_flop {u_signature_a/rec_dropped$_DFF_PN0_} \
   [gate sg13g2_and2_1 u_signature_a/eco2_rec_dropped_next [list A $capture B $drop]]]
 set dropped [gate sg13g2_or2_1 u_reg_file/eco2_dropped \
