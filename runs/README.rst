@@ -383,5 +383,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 0 markers, LVS clean; SIGNOFF PASS, 28 passed
      - 77,197 placed cells; clock power 23.13 mW, skew 0.394 ns
      - :doc:`r34_mended_base`
+   * - r35
+     - 8b73d1b with 5ea4423's ECO tap
+     - ``make eco1``, ``make eco2`` and ``make eco12`` on r34, sign-off with ``--record``; stopped in eco12's sign-off
+     - +0.227 (eco1), +0.233 (eco2), sign-off
+     - 0
+     - +0.051 (eco1), +0.053 (eco2), sign-off
+     - 0
+     - eco1 SIGNOFF PASS (30 passed); eco2 SIGNOFF FAIL (equivalence of u_signature_a.rec_dropped)
+     - eco_cells_changed 126 and 46
+     - :doc:`r35_eco_on_r34`
 
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -16,20 +16,20 @@ scanout_lockstep-base,timed_endpoints,51893
 scanout_lockstep-base,wire_length_um,4.23933e+06
 scanout_lockstep-eco1,bench_check_latency_cycles,14
 scanout_lockstep-eco1,bench_pixels_per_cycle,2
-scanout_lockstep-eco1,cell_area_um2,1.39431e+06
+scanout_lockstep-eco1,cell_area_um2,1.40572e+06
 scanout_lockstep-eco1,core_area_um2,5.33725e+06
 scanout_lockstep-eco1,die_area_um2,5.44365e+06
-scanout_lockstep-eco1,eco_cells_changed,127
-scanout_lockstep-eco1,excepted_endpoints,3592
+scanout_lockstep-eco1,eco_cells_changed,126
+scanout_lockstep-eco1,excepted_endpoints,3546
 scanout_lockstep-eco1,exceptions,16
-scanout_lockstep-eco1,hold_slack_ns,0.054602
+scanout_lockstep-eco1,hold_slack_ns,0.051168
 scanout_lockstep-eco1,max_delays_ns,8.4
 scanout_lockstep-eco1,period_ns,8.417
-scanout_lockstep-eco1,power_mw,65.7507
-scanout_lockstep-eco1,setup_slack_ns,0.391896
-scanout_lockstep-eco1,synth_cells,54078
-scanout_lockstep-eco1,timed_endpoints,51166
-scanout_lockstep-eco1,wire_length_um,4.29128e+06
+scanout_lockstep-eco1,power_mw,64.4059
+scanout_lockstep-eco1,setup_slack_ns,0.226591
+scanout_lockstep-eco1,synth_cells,53396
+scanout_lockstep-eco1,timed_endpoints,51921
+scanout_lockstep-eco1,wire_length_um,4.25161e+06
 scanout_lockstep-eco12,bench_check_latency_cycles,14
 scanout_lockstep-eco12,bench_pixels_per_cycle,2
 scanout_lockstep-eco12,cell_area_um2,1.39553e+06

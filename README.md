@@ -8,7 +8,7 @@ The routed layout of the base revision of the mended RTL, rendered from run r34'
 
 **Release 2.0 is signed off: run r32 at commit eea3814.** One `make signoff` from a fresh clone with an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision (scan shift, both reset simulations, the clock report and the pin margin report; for the base also the checker proof, the floorplan check and the chip grid) and wrote the views of all four, 34 steps of 34, in 3 h 51 min (`runs/r32_release.rst`). Its base has the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction: the clock network takes 24.35 mW against 40.6 mW in release 1.1, and skew is 0.409 ns against 0.589 ns. eco1, eco2 and eco12 are rebuilt on it by their scripts, with every ECO net within the global route's margins after routing. Every figure of r32 that `runs/signoff.csv` holds equals that of the records r30 (base) and r31 (revisions) to the record's six digits. The items still open are listed below. `tb/pending` is empty.
 
-**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. **The base revision of the mended RTL is signed off in record run r34** (commit 8b73d1b, `make signoff` with `--record` from an empty build): SIGNOFF PASS with 28 checks passed, setup +0.234 ns, hold +0.053 ns, clock power 23.13 mW, and its ten own steps passed (scan shift, both reset simulations, the checker proof, the floorplan check, the clock and margin reports, the views and the chip grid). The first layout of the mended RTL, r33, missed setup under path B's queue and was set aside (`runs/r33_band_detour.rst`). eco1, eco2 and eco12 of the mended RTL are being built and signed off in the same run, so the revision figures below are still release 2.0's. No release of the mended RTL has been made.
+**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. **The base revision of the mended RTL is signed off in record run r34** (commit 8b73d1b, `make signoff` with `--record` from an empty build): SIGNOFF PASS with 28 checks passed, setup +0.234 ns, hold +0.053 ns, clock power 23.13 mW, and its ten own steps passed (scan shift, both reset simulations, the checker proof, the floorplan check, the clock and margin reports, the views and the chip grid). The first layout of the mended RTL, r33, missed setup under path B's queue and was set aside (`runs/r33_band_detour.rst`). In the same run eco1 of the mended RTL gave SIGNOFF PASS (30 passed, its eight own steps passed), while eco2 failed sign-off's equivalence and RTL proofs on one register that its script builds again, `u_signature_a.rec_dropped` (`runs/r35_eco_on_r34.rst`). The script is mended at commit 1eba085, but eco2 and eco12 have not been built again with it, so **eco2 and eco12 of the mended RTL are not signed off**, and the revision table below still gives release 2.0's figures. No release of the mended RTL has been made.
 
 The releases before it stay buildable: **release 1.1** is run r24 at commit 074a3c0 (30 steps of 30, 2 h 44 min) and release 1.0 is run r20 at commit e3ad086. Each release is rebuilt from a clean checkout of its commit with `make signoff` (release 2.0 about 3 h 50 min on this machine, 1.1 and 1.0 about 2 h 45 min).
 
@@ -79,7 +79,7 @@ The scripts size each new cell on the global route's parasitics with the global 
 
 Each configuration plants faults in the change, which the revision's bench must catch, because sign-off's mutant draw puts none of its 50 mutants in the changed logic: two for eco1 and for eco2, and all four for eco12 (`tests/cases/README.md`). Sign-off allows twelve bench runs, so eco12's bench runs eco2's `queue_flag` test and then, after a reset of both domains, eco1's `telltale` test in one run (`+test=queue_flag +next=telltale`).
 
-The figures are those of the record run r31 on r30's base (files of commit e74ec44); the release run r32 gave the same sign-off figures, clock reports and margin reports. The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
+The figures are those of release 2.0: the record run r31 on r30's base (files of commit e74ec44), which the release run r32 gave again. For the mended RTL, eco1 on r34 gives SIGNOFF PASS with setup +0.227 ns, hold +0.051 ns, clock power 23.08 mW and 126 changed cells, and eco2 and eco12 are open (run record r35). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
 
 | Figure | eco1 | eco2 | eco12 |
 |---|---|---|---|
@@ -110,8 +110,8 @@ Closed: the specification (`doc/interface.rst`) with the sections of the two lat
 Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, and then the release run r32 of all four (34 of 34 steps), the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the views of all four revisions build from r30's and r31's databases, and again in the release run r32, which also ran the chip grid on the base's new abstract and passed. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
 Open:
-- eco1, eco2 and eco12 of the mended RTL, which run r34 is building and signing off, and a release of the mended RTL.
-- ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
+- eco2 and eco12 of the mended RTL: eco2's build on r34 failed equivalence on `u_signature_a.rec_dropped`, whose full-queue compare the script took from one bit (r35). The script builds the exact compare since commit 1eba085, and the next step is `make eco2 eco12` on r34's base with sign-off and own steps of both. eco12 was built with the faulty script and its sign-off was stopped. Then a release of the mended RTL.
+- ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. On the mended RTL's eco2 build of r35, which failed sign-off for another cause, nothing was left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
 - Why `report_check_types -violators` leaves out a pin whose capacitance is a fraction of a fF over its (scaled) limit was not found. The margin rounds no longer depend on it: they look 3 points inside the margin (`REPAIR_MARGIN_GUARD`), since OpenSTA takes each load's larger capacitance and read one SRAM output of r28 1.3 points of its limit above the flow's own figure (run record r30).
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
 - The cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`).
