@@ -32,33 +32,33 @@ scanout_lockstep-eco1,timed_endpoints,51921
 scanout_lockstep-eco1,wire_length_um,4.25161e+06
 scanout_lockstep-eco12,bench_check_latency_cycles,14
 scanout_lockstep-eco12,bench_pixels_per_cycle,2
-scanout_lockstep-eco12,cell_area_um2,1.39553e+06
+scanout_lockstep-eco12,cell_area_um2,1.40739e+06
 scanout_lockstep-eco12,core_area_um2,5.33725e+06
 scanout_lockstep-eco12,die_area_um2,5.44365e+06
-scanout_lockstep-eco12,eco_cells_changed,32
-scanout_lockstep-eco12,excepted_endpoints,3620
+scanout_lockstep-eco12,eco_cells_changed,49
+scanout_lockstep-eco12,excepted_endpoints,3552
 scanout_lockstep-eco12,exceptions,16
-scanout_lockstep-eco12,hold_slack_ns,0.054606
+scanout_lockstep-eco12,hold_slack_ns,0.051153
 scanout_lockstep-eco12,max_delays_ns,8.4
 scanout_lockstep-eco12,period_ns,8.417
-scanout_lockstep-eco12,power_mw,65.7685
-scanout_lockstep-eco12,setup_slack_ns,0.391898
-scanout_lockstep-eco12,synth_cells,54074
-scanout_lockstep-eco12,timed_endpoints,51190
-scanout_lockstep-eco12,wire_length_um,4.30543e+06
+scanout_lockstep-eco12,power_mw,64.437
+scanout_lockstep-eco12,setup_slack_ns,0.223896
+scanout_lockstep-eco12,synth_cells,53424
+scanout_lockstep-eco12,timed_endpoints,51939
+scanout_lockstep-eco12,wire_length_um,4.26597e+06
 scanout_lockstep-eco2,bench_check_latency_cycles,14
 scanout_lockstep-eco2,bench_pixels_per_cycle,2
-scanout_lockstep-eco2,cell_area_um2,1.39331e+06
+scanout_lockstep-eco2,cell_area_um2,1.40526e+06
 scanout_lockstep-eco2,core_area_um2,5.33725e+06
 scanout_lockstep-eco2,die_area_um2,5.44365e+06
-scanout_lockstep-eco2,eco_cells_changed,32
-scanout_lockstep-eco2,excepted_endpoints,3584
+scanout_lockstep-eco2,eco_cells_changed,48
+scanout_lockstep-eco2,excepted_endpoints,3536
 scanout_lockstep-eco2,exceptions,16
-scanout_lockstep-eco2,hold_slack_ns,0.051203
+scanout_lockstep-eco2,hold_slack_ns,0.052928
 scanout_lockstep-eco2,max_delays_ns,8.4
 scanout_lockstep-eco2,period_ns,8.417
-scanout_lockstep-eco2,power_mw,65.8491
-scanout_lockstep-eco2,setup_slack_ns,0.3921
-scanout_lockstep-eco2,synth_cells,54003
-scanout_lockstep-eco2,timed_endpoints,51152
-scanout_lockstep-eco2,wire_length_um,4.29312e+06
+scanout_lockstep-eco2,power_mw,64.5182
+scanout_lockstep-eco2,setup_slack_ns,0.233146
+scanout_lockstep-eco2,synth_cells,53151
+scanout_lockstep-eco2,timed_endpoints,51911
+scanout_lockstep-eco2,wire_length_um,4.25312e+06
