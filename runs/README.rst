@@ -393,5 +393,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - eco1 SIGNOFF PASS (30 passed); eco2 SIGNOFF FAIL (equivalence of u_signature_a.rec_dropped)
      - eco_cells_changed 126 and 46
      - :doc:`r35_eco_on_r34`
+   * - r36
+     - 20a01e1
+     - ``make eco2`` and ``make eco12`` on r34 (eco1 of r35), sign-off with ``--record`` and the own steps of both
+     - +0.233 (eco2), +0.224 (eco12), sign-off
+     - 0
+     - +0.053 (eco2), +0.051 (eco12), sign-off
+     - 0
+     - eco2 and eco12 SIGNOFF PASS (30 passed each)
+     - eco_cells_changed 48 and 49
+     - :doc:`r36_eco2_eco12_on_r34`
 
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

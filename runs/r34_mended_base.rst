@@ -68,4 +68,4 @@ The project's own steps of the same run all passed: scan shift (25 of 25, chains
      - not signed off
      - 77,197
 
-The setup margin is 0.16 ns less than release 2.0's. The worst path now ends at the clock gate of the checker's fault log, whose enable comes from the record comparison; it was not studied further.
+The setup margin is 0.16 ns less than release 2.0's. The worst path now ends at the clock gate of the checker's fault log, whose enable comes from the record comparison. Read from sign-off's setup report (slow corner, ``func``) and the placement of r34's final database: it starts at ``u_checker/b_data[31]``, one of path B's record registers, placed at x = 2,438 um beside path B's signature queue, and the comparison that it feeds stands at x = 455 to 465 um beside path A's queue. The record registers of both paths lie along the south edge from x = 88 to 2,708 um, each near the queue output that loads it, so this compare bit crosses about 2 mm of the die: the flop's output and two ``buf_4`` drive 241, 225 and 230 fF, 2.13 ns of the path's 6.94 ns. The clock reaches the gate's clock pin at 1.51 ns, 0.75 ns before the launching register's 2.26 ns, as it reaches any gate ahead of its branch, and that 0.75 ns also comes off the cycle. Nothing in the design or flow was changed for it.

@@ -8,7 +8,7 @@ The routed layout of the base revision of the mended RTL, rendered from run r34'
 
 **Release 2.0 is signed off: run r32 at commit eea3814.** One `make signoff` from a fresh clone with an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision (scan shift, both reset simulations, the clock report and the pin margin report; for the base also the checker proof, the floorplan check and the chip grid) and wrote the views of all four, 34 steps of 34, in 3 h 51 min (`runs/r32_release.rst`). Its base has the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction: the clock network takes 24.35 mW against 40.6 mW in release 1.1, and skew is 0.409 ns against 0.589 ns. eco1, eco2 and eco12 are rebuilt on it by their scripts, with every ECO net within the global route's margins after routing. Every figure of r32 that `runs/signoff.csv` holds equals that of the records r30 (base) and r31 (revisions) to the record's six digits. The items still open are listed below. `tb/pending` is empty.
 
-**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. **The base revision of the mended RTL is signed off in record run r34** (commit 8b73d1b, `make signoff` with `--record` from an empty build): SIGNOFF PASS with 28 checks passed, setup +0.234 ns, hold +0.053 ns, clock power 23.13 mW, and its ten own steps passed (scan shift, both reset simulations, the checker proof, the floorplan check, the clock and margin reports, the views and the chip grid). The first layout of the mended RTL, r33, missed setup under path B's queue and was set aside (`runs/r33_band_detour.rst`). In the same run eco1 of the mended RTL gave SIGNOFF PASS (30 passed, its eight own steps passed), while eco2 failed sign-off's equivalence and RTL proofs on one register that its script builds again, `u_signature_a.rec_dropped` (`runs/r35_eco_on_r34.rst`). The script is mended at commit 1eba085, but eco2 and eco12 have not been built again with it, so **eco2 and eco12 of the mended RTL are not signed off**, and the revision table below still gives release 2.0's figures. No release of the mended RTL has been made.
+**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. **The base revision of the mended RTL is signed off in record run r34** (commit 8b73d1b, `make signoff` with `--record` from an empty build): SIGNOFF PASS with 28 checks passed, setup +0.234 ns, hold +0.053 ns, clock power 23.13 mW, and its ten own steps passed (scan shift, both reset simulations, the checker proof, the floorplan check, the clock and margin reports, the views and the chip grid). The first layout of the mended RTL, r33, missed setup under path B's queue and was set aside (`runs/r33_band_detour.rst`). **eco1, eco2 and eco12 of the mended RTL are signed off** on r34's base: eco1 in record run r35 (`runs/r35_eco_on_r34.rst`), and eco2 and eco12 in record run r36 (`runs/r36_eco2_eco12_on_r34.rst`) with eco2's script as mended at commit 1eba085 after r35's eco2 failed sign-off's proofs on the one register that the script builds again, `u_signature_a.rec_dropped`. Each gives SIGNOFF PASS with `--record` (30 passed), and its own steps passed (scan shift, both reset simulations, the views, the clock and margin reports). `runs/signoff.csv` holds the four revisions' rows of these runs (commit db524f8), and the revision table below gives their figures. No release of the mended RTL has been made.
 
 The releases before it stay buildable: **release 1.1** is run r24 at commit 074a3c0 (30 steps of 30, 2 h 44 min) and release 1.0 is run r20 at commit e3ad086. Each release is rebuilt from a clean checkout of its commit with `make signoff` (release 2.0 about 3 h 50 min on this machine, 1.1 and 1.0 about 2 h 45 min).
 
@@ -75,33 +75,33 @@ The registers' clock pins alone take 3.23 mW and the shortest wiring that reache
 
 The two late changes of the requirements are ECOs on routed databases: `eco1` counts telltale pixels only where their alpha is nonzero, and `eco2` adds the sticky signature-queue overflow flag (`STATUS` bit 8, `IRQ_EN` bit 8). Revisions eco1 and eco2 each take one change on the base revision's database. Revision `eco12` carries both, as the stepping that takes eco2's change from eco1's masks would: eco2's script on eco1's finished database. Their specifications are in `doc/interface.rst`, their review in `doc/design_review.rst`, their patches in `eco/eco1/` and `eco/eco2/` (eco12 applies both in the order of `eco/eco12/series`, with a merge of the bench), their ECO scripts in `flow/eco1.tcl`, `flow/eco2.tcl` and `flow/eco12.tcl` with the shared `flow/eco_common.tcl`, `flow/eco_sizing.tcl`, `flow/eco_finish.tcl` and `flow/eco_check.tcl`, and their sign-off configurations in `signoff/eco1.toml`, `signoff/eco2.toml` and `signoff/eco12.toml`.
 
-The scripts size each new cell on the global route's parasitics with the global route's margins before detailed routing, check the routed result against the same margins and resize a cell that misses, or give it a buffer at the middle of its loads at its largest drive, put an antenna diode beside each gate of a long rerouted net before routing, and hang each new flop's clock on the leaf net whose arrival is closest to that of the registers it exchanges data with (runs r27 and r29). After routing they also search the routed ECO as the repair searches the base, for pins within 18% of a slew or capacitance limit and drivers over eight loads with the diodes counted, and buffer them (run r31). The rows of `runs/signoff.csv` for the three revisions were written by `signoff run -D rev=REV --record` on r31's databases.
+The scripts size each new cell on the global route's parasitics with the global route's margins before detailed routing, check the routed result against the same margins and resize a cell that misses, or give it a buffer at the middle of its loads at its largest drive, put an antenna diode beside each gate of a long rerouted net before routing, and hang each new flop's clock on the leaf net whose arrival is closest to that of the registers it exchanges data with (runs r27 and r29). After routing they also search the routed ECO as the repair searches the base, for pins within 18% of a slew or capacitance limit and drivers over eight loads with the diodes counted, and buffer them (run r31). The rows of `runs/signoff.csv` for the three revisions were written by `signoff run -D rev=REV --record` on the databases of r35 (eco1) and r36 (eco2, eco12).
 
 Each configuration plants faults in the change, which the revision's bench must catch, because sign-off's mutant draw puts none of its 50 mutants in the changed logic: two for eco1 and for eco2, and all four for eco12 (`tests/cases/README.md`). Sign-off allows twelve bench runs, so eco12's bench runs eco2's `queue_flag` test and then, after a reset of both domains, eco1's `telltale` test in one run (`+test=queue_flag +next=telltale`).
 
-The figures are those of release 2.0: the record run r31 on r30's base (files of commit e74ec44), which the release run r32 gave again. For the mended RTL, eco1 on r34 gives SIGNOFF PASS with setup +0.227 ns, hold +0.051 ns, clock power 23.08 mW and 126 changed cells, and eco2 and eco12 are open (run record r35). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
+The figures are those of the mended RTL: eco1 from record run r35 and eco2 and eco12 from record run r36, each on r34's base (files of commits 5ea4423 and 1eba085; release 2.0's figures are in the README of commit 2ea9abe). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
 
 | Figure | eco1 | eco2 | eco12 |
 |---|---|---|---|
-| Start | base (r30) | base (r30) | eco1 |
-| Cells added, removed, moved (ECO script) | 186, 12, 0 | 153, 0, 0 | 154, 0, 0 |
-| Nets routed again (ECO script) | 336 | 77 | 77 |
-| Goal `eco_cells_changed` (at most 300) | 127 | 32 | 32 |
-| New flops' clock arrival, slow, in the window of 2.001 to 2.410 ns | 2.168, 2.168, 2.265, 2.205 ns | 2.139, 2.120 ns | 2.139, 2.120 ns |
-| ECO's own nets: worst slew at global route, slow | 1.294 ns | 1.710 ns after one round of sizing | 1.710 ns after one round of sizing |
-| ECO's own nets: worst slew routed, before the rounds after routing, slow | 1.446 ns | 1.642 ns | 1.453 ns |
-| Rounds after routing | two cells to their next drive; 8 splits of drivers over eight loads | 17 splits, one buffer for 0.247 pF | 17 splits, one buffer for 0.247 pF, as eco2 |
-| Left after the rounds, diodes counted as loads | nothing | two drivers at 9 loads of 8 | two drivers at 9 loads of 8, as eco2 |
-| ECO's own nets: worst slew routed, slow, typical, fast | 1.154, 0.665, 0.380 ns | 1.531, 0.842, 0.531 ns | 1.348, 0.743, 0.470 ns |
-| ECO's own nets: worst capacitance routed, slow, typical, fast | 190.0, 171.7, 153.6 fF | 180.4, 164.2, 148.1 fF | 179.9, 163.7, 147.7 fF |
-| ECO's own paths: setup at slow, typical, fast | +1.512, +4.134, +5.673 ns | +1.014, +3.980, +5.621 ns | +1.008, +3.980, +5.622 ns |
-| ECO's own paths: hold at slow, typical, fast | +0.631, +0.367, +0.215 ns | +0.927, +0.493, +0.253 ns | +0.926, +0.492, +0.252 ns |
-| Setup, hold (sign-off, every corner and mode) | +0.392 ns, +0.055 ns | +0.392 ns, +0.051 ns | +0.392 ns, +0.055 ns |
-| Clock network power, total power (sign-off, workload) | 24.31 mW, 65.75 mW | 24.36 mW, 65.85 mW | 24.32 mW, 65.77 mW |
-| Clock report: insertion, skew at slow (`clk_core`) | 2.410, 0.409 ns; 52 passed | 2.411, 0.410 ns; 52 passed | 2.410, 0.410 ns; 52 passed |
+| Start | base (r34) | base (r34) | eco1 (r35) |
+| Cells added, removed, moved (ECO script) | 175, 17, 0 | 136, 0, 0 | 141, 0, 0 |
+| Nets routed again (ECO script) | 324 | 101 | 103 |
+| Goal `eco_cells_changed` (at most 300) | 126 | 48 | 49 |
+| New flops' clock arrival, slow, in the window of 1.901 to 2.295 ns | 2.112, 2.112, 2.148, 2.107 ns | 2.095, 2.181, 2.129 ns | 2.095, 2.181, 2.130 ns |
+| ECO's own nets: worst slew at global route, slow | 1.243 ns, no sizing round needed | 1.910 ns after three rounds of sizing (3.098 before) | 1.910 ns after three rounds (3.098 before) |
+| ECO's own nets: worst slew routed, before the rounds after routing, slow | 1.308 ns | 1.432 ns | 1.552 ns |
+| Rounds after routing | one: 6 splits of drivers over eight loads | two: 12 splits, one buffer for 0.251 pF | two: 13 splits, one buffer for 0.251 pF |
+| Left after the rounds, diodes counted as loads | nothing | nothing | nothing |
+| ECO's own nets: worst slew routed, slow, typical, fast | 1.030, 0.608, 0.354 ns | 1.417, 0.799, 0.494 ns | 1.386, 0.808, 0.466 ns |
+| ECO's own nets: worst capacitance routed, slow, typical, fast | 178.1, 161.1, 144.2 fF | 132.4, 119.3, 106.4 fF | 138.5, 125.9, 113.5 fF |
+| ECO's own paths: setup at slow, typical, fast | +1.521, +4.163, +5.714 ns | +0.568, +3.680, +5.400 ns | +0.725, +3.765, +5.451 ns |
+| ECO's own paths: hold at slow, typical, fast | +0.665, +0.382, +0.223 ns | +0.602, +0.350, +0.203 ns | +0.602, +0.350, +0.203 ns |
+| Setup, hold (sign-off, every corner and mode) | +0.227 ns, +0.051 ns | +0.233 ns, +0.053 ns | +0.224 ns, +0.051 ns |
+| Clock network power, total power (sign-off, workload) | 23.08 mW, 64.41 mW | 23.14 mW, 64.52 mW | 23.10 mW, 64.44 mW |
+| Clock report: insertion, skew at slow (`clk_core`) | 2.295, 0.393 ns; 52 passed | 2.296, 0.394 ns; 52 passed | 2.296, 0.394 ns; 52 passed |
 | Pin margin report (`make margin`) | 3 passed | 3 passed | 3 passed |
 | Planted faults caught by the bench | 2 of 2 | 2 of 2 | 4 of 4 |
-| Sign-off verdict (record run) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
+| Sign-off verdict (record run) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
 
 ## What is closed and what is open
 
@@ -109,9 +109,11 @@ Closed: the specification (`doc/interface.rst`) with the sections of the two lat
 
 Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, and then the release run r32 of all four (34 of 34 steps), the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the views of all four revisions build from r30's and r31's databases, and again in the release run r32, which also ran the chip grid on the base's new abstract and passed. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
+The mended RTL's records: its first layout (r33, set aside for setup under path B's queue), the base with a soft blockage in that band (r34), eco1 on it (r35), and eco2 and eco12 with eco2's mended script (r36), each revision with SIGNOFF PASS in a `--record` run and its own steps passed; the clock report (skew 0.393 to 0.394 ns, insertion 2.295 to 2.296 ns at the slow corner), the margin report and the clock power goal (23.08 to 23.14 mW) pass on every revision. A rebuild of the base from a fresh clone of commit 20a01e1 with an empty build gave r34's placed, tree, routed and final databases again byte for byte (first digits in `runs/r36_eco2_eco12_on_r34.rst`).
+
 Open:
-- eco2 and eco12 of the mended RTL: eco2's build on r34 failed equivalence on `u_signature_a.rec_dropped`, whose full-queue compare the script took from one bit (r35). The script builds the exact compare since commit 1eba085, and the next step is `make eco2 eco12` on r34's base with sign-off and own steps of both. eco12 was built with the faulty script and its sign-off was stopped. Then a release of the mended RTL.
-- ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. On the mended RTL's eco2 build of r35, which failed sign-off for another cause, nothing was left. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
+- A release of the mended RTL: one `make signoff` from a fresh clone with an empty build, which compares every revision's figures with `runs/signoff.csv`. All four revisions are signed off in record runs r34 to r36, but no release run has ended.
+- ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. On the mended RTL's revisions (r35, r36) nothing is left on any of the three. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
 - Why `report_check_types -violators` leaves out a pin whose capacitance is a fraction of a fF over its (scaled) limit was not found. The margin rounds no longer depend on it: they look 3 points inside the margin (`REPAIR_MARGIN_GUARD`), since OpenSTA takes each load's larger capacitance and read one SRAM output of r28 1.3 points of its limit above the flow's own figure (run record r30).
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
 - The cell count is 1.7 times the plan's estimate of about 31,000 (`doc/plan.rst`, Cell count and `LAYERS`).
@@ -127,6 +129,8 @@ These were found by bench probes, unit benches, flow runs and reasoning, and are
 - A disable no longer flags the takes of pixels that were already in the lanes' pipeline (7 cycles in path A, 4 in path B), so a word that was really late in those last cycles before a disable is not reported either. Those pixels are never shown or compared. That the stale takes after a disable cannot reach a restarted read manager rests on the register port's access time (26 and 28 cycles measured from the disable to the earliest restart), not on a proof.
 - Path A's dropped-record pulse reaches nothing in the base, since the checker no longer reads it, so the base has no flop for it. eco2's script builds the flop and its logic again from the unit's queue count, as its patched RTL has it.
 - A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
+- The setup margin of the mended RTL is 0.16 ns below release 2.0's (+0.234 ns in r34 against +0.392 ns). Its worst path, the same in every revision, runs from path B's record register `u_checker/b_data[31]`, placed beside path B's queue on the east, across about 2 mm of the die to the record comparison beside path A's queue on the west, and ends at the clock gate of the checker's fault log; the wire takes 2.13 ns of the path's 6.94 ns (read in record r34). Nothing was changed for it.
+- In eco2 and eco12 the ECO script's three sizing rounds at global route lower the worst slew of the ECO's own nets from 3.098 to 1.910 ns but take their estimated setup at the slow corner from +0.352 ns after the first round to -0.323 ns after the third, and leave 18 cells outside the global route's margins (FLW-0914). After routing the ECO's own paths have +0.568 ns (eco2) and +0.725 ns (eco12) and no pin within the margins (r36). Which cell the later rounds slowed was not read.
 - A long stall inside one frame that stays under the late-word limit can leave the read manager still fetching at the next frame start, which then drops that whole frame.
 - The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the read managers' unit benches (`make unit`, `tb/unit/`), which show both limits exactly and the resynchronisation one word beyond them. The project bench does not reach them.
 - The stopped-path fault for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench. Likewise a record that reaches a full queue in the very cycle of the checker's pop is covered only by the queue proof, because the checker reads path A's queue only after path B's record is stored.
