@@ -91,7 +91,7 @@ The rows of ``runs/signoff.csv`` for eco2 and eco12 are r36's (commit db524f8). 
 Read and not changed
 --------------------
 
-- At global route the sizing rounds lowered the slew of eco2's own nets from 3.098 to 1.910 ns but took the estimated setup of its own paths from +0.352 ns after the first round to -0.323 ns after the third. The routed extraction gives +0.417 ns before the rounds after routing and +0.568 ns after them, and sign-off's worst path in both revisions is the base's, from ``u_checker/b_data[31]`` to the clock gate of the checker's fault log (record r34). Which cell the later rounds slowed was not read.
+- At global route the sizing rounds lowered the slew of eco2's own nets from 3.098 to 1.910 ns but took the estimated setup of its own paths from +0.352 ns after the first round to -0.323 ns after the third. The routed extraction gives +0.417 ns before the rounds after routing and +0.568 ns after them, and sign-off's worst path in both revisions is the base's, from ``u_checker/b_data[31]`` to the clock gate of the checker's fault log (record r34). The cause, read from the build's lines (FLW-0907, FLW-0908) and the final database: ``u_reg_file/eco2_clear_inverse``, a ``nand4_1`` with no larger drive, lies about 480 um from its one load, ``eco2_flag_next``. Each pass that found its net outside the slew margin gave it a buffer at the middle of its loads, beside the previous buffer, so twelve buffers stand in series next to ``eco2_flag_next`` (``eco2_buffer_0`` to ``_11``, up to ``buf_16``), and the long wire stays on the ``nand4_1``. eco12 has the same chain.
 - 18 cells, the address taps' buffers among them, stay outside the global route's margins after three rounds (FLW-0914), as the rounds stop there. After routing and the rounds after it, none of the ECO's pins is within the repair's margins or over its fanout limit.
 - eco12 took eco2's change on eco1 with the same flops, taps and buffers as eco2; its slews differ by the routes.
 

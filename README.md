@@ -130,7 +130,7 @@ These were found by bench probes, unit benches, flow runs and reasoning, and are
 - Path A's dropped-record pulse reaches nothing in the base, since the checker no longer reads it, so the base has no flop for it. eco2's script builds the flop and its logic again from the unit's queue count, as its patched RTL has it.
 - A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
 - The setup margin of the mended RTL is 0.16 ns below release 2.0's (+0.234 ns in r34 against +0.392 ns). Its worst path, the same in every revision, runs from path B's record register `u_checker/b_data[31]`, placed beside path B's queue on the east, across about 2 mm of the die to the record comparison beside path A's queue on the west, and ends at the clock gate of the checker's fault log; the wire takes 2.13 ns of the path's 6.94 ns (read in record r34). Nothing was changed for it.
-- In eco2 and eco12 the ECO script's three sizing rounds at global route lower the worst slew of the ECO's own nets from 3.098 to 1.910 ns but take their estimated setup at the slow corner from +0.352 ns after the first round to -0.323 ns after the third, and leave 18 cells outside the global route's margins (FLW-0914). After routing the ECO's own paths have +0.568 ns (eco2) and +0.725 ns (eco12) and no pin within the margins (r36). Which cell the later rounds slowed was not read.
+- The ECO scripts' sizing at global route can string buffers in series on a net with one load. In eco2 and eco12, `u_reg_file/eco2_clear_inverse` (a `nand4_1`, which has no larger drive) lies about 480 um from its one load, `eco2_flag_next`. Each time its net missed the global route's slew margin, `buffer_eco_cell` (`flow/eco_common.tcl`) put a new buffer at the middle of its loads, which is beside the previous buffer, so the routed revisions hold twelve buffers in series there (`eco2_buffer_0` to `_11`, up to `buf_16`), while the long wire stays on the `nand4_1`. The rounds took the estimated setup of the ECO's own paths at the slow corner from +0.352 ns to -0.323 ns and left 18 cells outside the global route's margins (FLW-0914). After routing, the ECO's own paths have +0.568 ns (eco2) and +0.725 ns (eco12), no pin is within the repair's margins, and sign-off passes (r36, read from the build's lines and the final database). The buffer should go between the driver and its loads, and a cell should not be buffered again behind its own buffer; the script was not changed, because eco1, eco2 and eco12 would all have to be built and signed off again.
 - A long stall inside one frame that stays under the late-word limit can leave the read manager still fetching at the next frame start, which then drops that whole frame.
 - The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the read managers' unit benches (`make unit`, `tb/unit/`), which show both limits exactly and the resynchronisation one word beyond them. The project bench does not reach them.
 - The stopped-path fault for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench. Likewise a record that reaches a full queue in the very cycle of the checker's pop is covered only by the queue proof, because the checker reads path A's queue only after path B's record is stored.
