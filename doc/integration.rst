@@ -86,7 +86,7 @@ Clocks
      - 0.711
      - 0.480
 
-The figures are mean clock arrivals after the clock pin on sign-off's extraction of the base revision of the mended RTL (run r34), from ``scripts/clock_report.tcl``. Its tree is built by the flow of release 2.0 on the new placement, so the figures differ from release 2.0's (run r26, slow corner: 2.177 ns for every ``clk_core`` register, 2.169, 2.202, 2.221 and 2.204 ns for the four interfaces, 1.114 ns for ``clk_reg`` and 1.112 ns for the register port) by up to 0.12 ns. The ECO revisions change no clock tree cell, and a new flop joins an existing leaf net, so the clock reports of eco1, eco2 and eco12 (runs r35 and r36) give every mean of the table within 1 ps of the base's.
+The figures are mean clock arrivals after the clock pin on sign-off's extraction of the base revision of the mended RTL (run r34), from ``scripts/clock_report.tcl``. Its tree is built by the flow of release 2.0 on the new placement, so the figures differ from release 2.0's (run r26, slow corner: 2.177 ns for every ``clk_core`` register, 2.169, 2.202, 2.221 and 2.204 ns for the four interfaces, 1.114 ns for ``clk_reg`` and 1.112 ns for the register port) by up to 0.12 ns. The ECO revisions change no clock tree cell, and a new flop joins an existing leaf net, so the clock reports of eco1, eco2 and eco12 (runs r35 and r36) give every mean of the table within 1 ps of the base's. Release 2.1 (run r37) built the same databases and gives the same figures.
 
 Pins
 ----
@@ -98,7 +98,7 @@ Power
 
 The block's supply pins are its TopMetal1 stripes, 2.2 um wide over the full height of the block, at a pitch of 75.6 um for each net: 37 VDD stripes centred at x = 61.48 um + 75.6 um k and 38 VSS stripes at x = 23.68 um + 75.6 um k. The chip's TopMetal2 grid lands on them, and the block draws nothing on TopMetal2. Static IR drop inside the block is analysed with feed points where the chip's TopMetal2 straps are assumed to cross those stripes. The straps are assumed horizontal, at a pitch of 150 um for each net, with VDD straps at y = 75 um + 150 um k and VSS straps at y = 150 um + 150 um k from the block's origin. A chip grid with a wider pitch must be analysed again. The chip's own drop down to TopMetal2 adds to the block's, so the 2% limit per rail is shared between the two levels. The block takes 0.5% of it (6 mV of the 1.2 V supply) and leaves 1.5% (18 mV) to the chip's grid down to the TopMetal2 straps. Sign-off's static analysis of the block at the feed points above is well inside that share (see the README for the figure of each run).
 
-Sign-off's power on the workload run at the typical corner, for the mended RTL's record runs (r34 for the base, r35 for eco1, r36 for eco2 and eco12), rounded to 0.01 mW:
+Sign-off's power on the workload run at the typical corner, for the mended RTL's record runs (r34 for the base, r35 for eco1, r36 for eco2 and eco12), which release 2.1 (run r37) gave again, rounded to 0.01 mW:
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ Hand-off views
    * - ``scanout_lockstep_pins.csv``
      - every pin with its direction, layer, edge and position
 
-``make top-grid`` checks an abstract against the chip's straps (``TOP_GRID_LEF`` selects the file, ``build/views/base/scanout_lockstep.lef`` by default). The views of release 1.1 (run r24) pass it. Those of release 1.0 (run r20) obstruct the whole of TopMetal1, the stripes included, and fail it.
+``make top-grid`` checks an abstract against the chip's straps (``TOP_GRID_LEF`` selects the file, ``build/views/base/scanout_lockstep.lef`` by default). The views of releases 1.1 (run r24), 2.0 (run r32) and 2.1 (run r37) pass it. Those of release 1.0 (run r20) obstruct the whole of TopMetal1, the stripes included, and fail it.
 
 The timing models are written from the functional constraints without their driving cell on the inputs, because a model would otherwise count that cell's delay into every arc. The chip's own constraints drive the clock and data pins from their real sources. No chip-level timing has been run on the views.
 

@@ -403,5 +403,15 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - eco2 and eco12 SIGNOFF PASS (30 passed each)
      - eco_cells_changed 48 and 49
      - :doc:`r36_eco2_eco12_on_r34`
+   * - r37
+     - 9a3cf3f
+     - release 2.1: ``make signoff`` in a fresh clone with an empty build, all four revisions with ``--release``
+     - +0.224 to +0.234, sign-off
+     - 0
+     - +0.051 to +0.053, sign-off
+     - 0
+     - four times SIGNOFF PASS (29, 31, 31, 31 passed); 34 of 34 steps
+     - the databases of r34, r35 and r36 byte for byte
+     - :doc:`r37_release`
 
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

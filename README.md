@@ -6,17 +6,16 @@ A dual-path display scanout lockstep checker for a 130 nm automotive instrument-
 
 The routed layout of the base revision of the mended RTL, rendered from run r34's GDS: path A's units on the west, path B's on the east, each beside its column of FIFOs, palettes and signature queue. The band under path B's queue (south-east) is kept free of logic but for the pixel output at its east end.
 
-**Release 2.0 is signed off: run r32 at commit eea3814.** One `make signoff` from a fresh clone with an empty build gave SIGNOFF PASS with `--release` for `scanout_lockstep-base`, `-eco1`, `-eco2` and `-eco12`, passed the project's own checks on each revision (scan shift, both reset simulations, the clock report and the pin margin report; for the base also the checker proof, the floorplan check and the chip grid) and wrote the views of all four, 34 steps of 34, in 3 h 51 min (`runs/r32_release.rst`). Its base has the clock tree of release 2.0 and a repair whose margin rounds buffer on the routed extraction: the clock network takes 24.35 mW against 40.6 mW in release 1.1, and skew is 0.409 ns against 0.589 ns. eco1, eco2 and eco12 are rebuilt on it by their scripts, with every ECO net within the global route's margins after routing. Every figure of r32 that `runs/signoff.csv` holds equals that of the records r30 (base) and r31 (revisions) to the record's six digits. The items still open are listed below. `tb/pending` is empty.
+**Release 2.1 is signed off: run r37 at commit 9a3cf3f.** It is the RTL with five mends of defects found at the ports, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on release 2.1's, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. One `make signoff` from a fresh clone with an empty build and an empty HOME gave SIGNOFF PASS with `--release` for `scanout_lockstep-base` (29 passed), `-eco1`, `-eco2` and `-eco12` (31 passed each), passed the project's own checks on each revision (scan shift, both reset simulations, the clock report and the pin margin report; for the base also the checker proof, the floorplan check and the chip grid) and wrote the views of all four, 34 steps of 34, in 4 h 35 min (`runs/r37_release.rst`). Its databases are those of the record runs r34 (base), r35 (eco1) and r36 (eco2, eco12) byte for byte, and every figure that `runs/signoff.csv` holds equals theirs to the record's six digits. Setup is +0.224 to +0.234 ns and hold +0.051 to +0.053 ns on the four revisions, and the clock network takes 23.08 to 23.14 mW against the 28.0 mW goal. The items still open are listed below. `tb/pending` is empty.
 
-**The RTL after release 2.0 mends five defects found at the ports**, each in every revision: a register access whose acknowledge crossed a core reset, path B taking a later frame's settings when `TRAIL` exceeds the vertical blanking, the checker pairing records by a sequence number instead of frame and line number, the underflow bits set by a disable in the active part of a line, and configuration checks made against the raster registers instead of the raster that runs. Each has a test in the bench that fails on release 2.0's RTL and passes on the mended RTL, and the review of the changed architecture is rows DR-35 to DR-42 of `doc/design_review.rst`. **The base revision of the mended RTL is signed off in record run r34** (commit 8b73d1b, `make signoff` with `--record` from an empty build): SIGNOFF PASS with 28 checks passed, setup +0.234 ns, hold +0.053 ns, clock power 23.13 mW, and its ten own steps passed (scan shift, both reset simulations, the checker proof, the floorplan check, the clock and margin reports, the views and the chip grid). The first layout of the mended RTL, r33, missed setup under path B's queue and was set aside (`runs/r33_band_detour.rst`). **eco1, eco2 and eco12 of the mended RTL are signed off** on r34's base: eco1 in record run r35 (`runs/r35_eco_on_r34.rst`), and eco2 and eco12 in record run r36 (`runs/r36_eco2_eco12_on_r34.rst`) with eco2's script as mended at commit 1eba085 after r35's eco2 failed sign-off's proofs on the one register that the script builds again, `u_signature_a.rec_dropped`. Each gives SIGNOFF PASS with `--record` (30 passed), and its own steps passed (scan shift, both reset simulations, the views, the clock and margin reports). `runs/signoff.csv` holds the four revisions' rows of these runs (commit db524f8), and the revision table below gives their figures. No release of the mended RTL has been made.
-
-The releases before it stay buildable: **release 1.1** is run r24 at commit 074a3c0 (30 steps of 30, 2 h 44 min) and release 1.0 is run r20 at commit e3ad086. Each release is rebuilt from a clean checkout of its commit with `make signoff` (release 2.0 about 3 h 50 min on this machine, 1.1 and 1.0 about 2 h 45 min).
+The releases before it stay buildable: **release 2.0** is run r32 at commit eea3814 (34 steps of 34, 3 h 51 min), release 1.1 is run r24 at commit 074a3c0 (30 steps of 30, 2 h 44 min) and release 1.0 is run r20 at commit e3ad086. Each release is rebuilt from a clean checkout of its commit with `make signoff` (releases 2.1 and 2.0 about 4 h on this machine, 1.1 and 1.0 about 2 h 45 min). The ECO scripts of each release are those of its commit; release 2.1 uses every ECO script and patch of the tree, carried onto the mended netlist.
 
 | Release | Commit | Run | What it changed |
 |---|---|---|---|
 | 1.0 | e3ad086 | r20 | base, eco1 and eco2 |
 | 1.1 | 074a3c0 | r24 | eco12 added; ECO logic sized and diodes placed before routing; the clock report on every revision; supply stripes as pins of the abstract. The base's databases are release 1.0's byte for byte |
 | 2.0 | eea3814 | r32 (records r26 to r31) | a new clock tree for power and skew margin, so new masks on every layer of the base (clock power 24.35 mW against 40.60, skew 0.409 ns against 0.589); margin rounds of the repair on the routed extraction, so that every pin is within 85% of its slew and capacitance limits; ECO cells sized on the global route, new flops hung by clock arrival, a margin round after routing in the ECO scripts; the pin margin report on every revision; DR-33 closed. The testbench is locked as it stood at release 1.1, so the power figures compare |
+| 2.1 | 9a3cf3f | r37 (records r34 to r36) | the five RTL mends and their tests; a soft placement blockage under path B's signature queue; eco1's and eco2's patches and scripts carried onto the mended netlist. All four revisions are laid out again with the same outline and flow (clock power 23.13 mW, setup +0.234 ns on the base) |
 
 ## RTL freeze
 
@@ -24,7 +23,7 @@ The RTL was frozen at commit 06bd796, with one later change that alters no logic
 
 ## Targets
 
-Figures of the base revision of the mended RTL from record run r34 (files of commit 8b73d1b): sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` and pin margins from `make margin`, each on sign-off's extraction of each corner, with release 2.0's (record run r30, RTL before the mends) beside them.
+Figures of the base revision of release 2.1 from record run r34 (files of commit 8b73d1b; the release run r37 built the same databases and gave the same figures): sign-off figures from `signoff run --record`, clock figures from `scripts/clock_report.tcl` and pin margins from `make margin`, each on sign-off's extraction of each corner, with release 2.0's (record run r30, RTL before the mends) beside them.
 
 | Target | Limit | r34 | Release 2.0 (r30) | Source |
 |---|---|---|---|---|
@@ -79,7 +78,7 @@ The scripts size each new cell on the global route's parasitics with the global 
 
 Each configuration plants faults in the change, which the revision's bench must catch, because sign-off's mutant draw puts none of its 50 mutants in the changed logic: two for eco1 and for eco2, and all four for eco12 (`tests/cases/README.md`). Sign-off allows twelve bench runs, so eco12's bench runs eco2's `queue_flag` test and then, after a reset of both domains, eco1's `telltale` test in one run (`+test=queue_flag +next=telltale`).
 
-The figures are those of the mended RTL: eco1 from record run r35 and eco2 and eco12 from record run r36, each on r34's base (files of commits 5ea4423 and 1eba085; release 2.0's figures are in the README of commit 2ea9abe). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
+The figures are those of release 2.1: eco1 from record run r35 and eco2 and eco12 from record run r36, each on r34's base, whose databases the release run r37 built again (files of commits 5ea4423 and 1eba085; release 2.0's figures are in the README of commit 2ea9abe). The ECO's own paths are the nets and timing paths through the ECO's cells, from the builds' own lines on the flow's extraction.
 
 | Figure | eco1 | eco2 | eco12 |
 |---|---|---|---|
@@ -105,14 +104,13 @@ The figures are those of the mended RTL: eco1 from record run r35 and eco2 and e
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`) with the sections of the two late changes and of the part with both, the plan with its sizes, the derived SRAM clock lead and the clock tree of release 2.0 (`doc/plan.rst`), the review table with the review of both late changes and of the combined specification (`doc/design_review.rst`, every finding closed), the reference model with its proofs and a revision option, the RTL with the five mends after release 2.0, the self-checking testbench (eleven runs, both figures at target, with a test of each mend and of each case of the review of the mends), the read managers' unit benches, coverage and mutation testing in CI, the proof of the signature queues at a full queue (`make queue-formal`, in CI), constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin with sized buffers and no dummy loads, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts with logic sized on the global route, antenna diodes before routing and new flops hung by clock arrival, their planted faults, the views of all four revisions (`make views`) with the supply stripes as pins of the abstract and the chip grid on it (`make top-grid`), releases 1.0 (run r20), 1.1 (run r24) and 2.0 (run r32), and the integration notes (`doc/integration.rst`).
+Closed: the specification (`doc/interface.rst`) with the sections of the two late changes and of the part with both, the plan with its sizes, the derived SRAM clock lead and the clock tree of release 2.0 (`doc/plan.rst`), the review table with the review of both late changes and of the combined specification (`doc/design_review.rst`, every finding closed), the reference model with its proofs and a revision option, the RTL with the five mends after release 2.0, the self-checking testbench (eleven runs, both figures at target, with a test of each mend and of each case of the review of the mends), the read managers' unit benches, coverage and mutation testing in CI, the proof of the signature queues at a full queue (`make queue-formal`, in CI), constraints for both modes, the flow from a clean checkout to GDS by make stages with the repair as a stage of its own, scan stitched and shifted on the routed netlist, the clock tree built from the pin with sized buffers and no dummy loads, fed to the SRAMs from early tree nets and trimmed at global route, the power grid, the fixed outline, the late changes' RTL and bench patches (each revision passes 12 of 12 bench runs), their ECO scripts with logic sized on the global route, antenna diodes before routing and new flops hung by clock arrival, their planted faults, the views of all four revisions (`make views`) with the supply stripes as pins of the abstract and the chip grid on it (`make top-grid`), releases 1.0 (run r20), 1.1 (run r24), 2.0 (run r32) and 2.1 (run r37), and the integration notes (`doc/integration.rst`).
 
 Release 2.0's records: the split of release 1.1's clock power (r25), the base rebuilt with the new tree (r26) and the three ECO revisions on it (r27), then the base rebuilt again with margin rounds on the extraction (r28) and the three ECO revisions on it with the routed round of their scripts mended (r29), then the base's repair with a guard on its margin rounds (r30) and the three ECO revisions on it with a margin round of their own after routing (r31), each with SIGNOFF PASS in a `--record` run of its own, and then the release run r32 of all four (34 of 34 steps), the clock report (skew 0.409 to 0.410 ns, insertion 2.410 to 2.412 ns at the slow corner) and the clock power goal (24.31 to 24.36 mW) met on every revision. Pin margins are closed: `make margin` passes at every corner on r30 and on each revision of r31, and sign-off's worst pins are at 82.8% of a capacitance limit and 81.5% of a slew limit (r30); release 1.1's worst net, `fanout31641` at 297 of 300 fF, and its worst slew, 0.575 of 0.595 ns at `u_lanes_b/u_palette_tt_0/u_macro/A_DIN[2]`, are gone since r26. The base's views build from r26's database, and the chip grid connects every crossing on its abstract (481 VDD, 456 VSS); the views of all four revisions build from r30's and r31's databases, and again in the release run r32, which also ran the chip grid on the base's new abstract and passed. DR-33 is closed: a record that reaches a full signature queue in the cycle of the checker's read is dropped and sets `Q_OVERFLOW`, shown by a directed step in eco2's `queue_flag` run and by the queue proof.
 
-The mended RTL's records: its first layout (r33, set aside for setup under path B's queue), the base with a soft blockage in that band (r34), eco1 on it (r35), and eco2 and eco12 with eco2's mended script (r36), each revision with SIGNOFF PASS in a `--record` run and its own steps passed; the clock report (skew 0.393 to 0.394 ns, insertion 2.295 to 2.296 ns at the slow corner), the margin report and the clock power goal (23.08 to 23.14 mW) pass on every revision. A rebuild of the base from a fresh clone of commit 20a01e1 with an empty build gave r34's placed, tree, routed and final databases again byte for byte (first digits in `runs/r36_eco2_eco12_on_r34.rst`).
+The mended RTL's records: its first layout (r33, set aside for setup under path B's queue), the base with a soft blockage in that band (r34), eco1 on it (r35), and eco2 and eco12 with eco2's mended script (r36), each revision with SIGNOFF PASS in a `--record` run and its own steps passed; the clock report (skew 0.393 to 0.394 ns, insertion 2.295 to 2.296 ns at the slow corner), the margin report and the clock power goal (23.08 to 23.14 mW) pass on every revision. eco2's script takes path A's full queue as a queue count of exactly 64 (commit 1eba085), which r36 and the release use. The release run r37 of commit 9a3cf3f gave every database of r34, r35 and r36 again byte for byte, from placement to the finished ECO revisions (`runs/r37_release.rst`).
 
 Open:
-- A release of the mended RTL: one `make signoff` from a fresh clone with an empty build, which compares every revision's figures with `runs/signoff.csv`. All four revisions are signed off in record runs r34 to r36, but no release run has ended.
 - ECO fanout with diodes counted: the repair and the ECO scripts count an antenna diode as a load against the limit of eight, a stricter count than sign-off's fanout check, which passes on every revision. On eco2 and eco12 (r31, and the same in r32) two drivers that the ECO's address taps load, place26371/X and u_reg_file/cmd_addr[7]$_DFF_P_/Q, are left at 9 loads of 8 by that count, diodes among them (FLW-0811); on eco1 and the base none is left. On the mended RTL's revisions (r35, r36) nothing is left on any of the three. Each split gives the new buffer's input a diode on the driver's long net, and the scripts' rounds stop after two.
 - Why `report_check_types -violators` leaves out a pin whose capacitance is a fraction of a fF over its (scaled) limit was not found. The margin rounds no longer depend on it: they look 3 points inside the margin (`REPAIR_MARGIN_GUARD`), since OpenSTA takes each load's larger capacitance and read one SRAM output of r28 1.3 points of its limit above the flow's own figure (run record r30).
 - DRC with the kit's extra rules: `decks.extra_rules = false` leaves them out, as a release leaves them out for a block of over 10,000 cells, since two of their parts ran for over two hours on this layout without ending (r05; the other four parts ended with no marker). The block carries no metal fill, and density is left to the chip's fill.
@@ -126,7 +124,7 @@ These were found by bench probes, unit benches, flow runs and reasoning, and are
 - If path A resynchronises after beginning a frame and a `COMMIT.GO` is taken between its two begins of that frame, path B can hold the earlier set, and that frame mismatches while path A underflows. Later frames are in step. Found by reasoning, and no bench run reaches it.
 - After path B has stopped writing records for three frames or more, two frame bits order path A's stale records wrongly until path A's queue has emptied, so pairing recovers only within about two frames after the stopped-path fault (DR-42). Path B writes records whenever its raster runs, so no pin sequence reaches this. The stopped-path fault fires within one frame and `TRAIL + 2` lines, later than the count of release 2.0 (`TRAIL + 3` records).
 - Two mutants of the pairing logic survive the bench, because no pin sequence reaches them: a discard of path A's older records within the frame of path B's record (path B's records always arrive in line order behind path A's), and the trigger of the stopped-path fault. The queue proof and the checker proof cover both.
-- A disable no longer flags the takes of pixels that were already in the lanes' pipeline (7 cycles in path A, 4 in path B), so a word that was really late in those last cycles before a disable is not reported either. Those pixels are never shown or compared. That the stale takes after a disable cannot reach a restarted read manager rests on the register port's access time (26 and 28 cycles measured from the disable to the earliest restart), not on a proof.
+- A disable does not flag the takes of pixels that were already in the lanes' pipeline (7 cycles in path A, 4 in path B), so a word that was really late in those last cycles before a disable is not reported either. Those pixels are never shown or compared. That the stale takes after a disable cannot reach a restarted read manager rests on the register port's access time (26 and 28 cycles measured from the disable to the earliest restart), not on a proof.
 - Path A's dropped-record pulse reaches nothing in the base, since the checker no longer reads it, so the base has no flop for it. eco2's script builds the flop and its logic again from the unit's queue count, as its patched RTL has it.
 - A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
 - The setup margin of the mended RTL is 0.16 ns below release 2.0's (+0.234 ns in r34 against +0.392 ns). Its worst path, the same in every revision, runs from path B's record register `u_checker/b_data[31]`, placed beside path B's queue on the east, across about 2 mm of the die to the record comparison beside path A's queue on the west, and ends at the clock gate of the checker's fault log; the wire takes 2.13 ns of the path's 6.94 ns (read in record r34). Nothing was changed for it.
@@ -152,7 +150,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final` | the flow into `build/flow`, each stage rerun when the content of its inputs changes. `route` trims the tree on the global-route parasitics before the detailed router, and `repair` mends hold, slew, capacitance and clock pin slew on the routed database with its own extraction at every corner, then in up to three margin rounds buffers every pin within 85% of its slew or capacitance limit, or over its fanout limit, on that extraction (`flow/margin_pins.tcl`) |
-| `make signoff` | the release run: the base's flow to GDS, then beside its `signoff run --release` and own checks the builds of eco1 and eco2, and of eco12 once eco1's has passed, then each revision's sign-off, clock report, scan shift and reset simulations, and the views of all four with the chip grid on the base's abstract; and the pin margin report on each revision; a summary of 34 steps in `build/signoff_all/summary.txt` (3 h 51 min in r32, outside CI). A release is rebuilt by the same target on a clean checkout of its commit |
+| `make signoff` | the release run: the base's flow to GDS, then beside its `signoff run --release` and own checks the builds of eco1 and eco2, and of eco12 once eco1's has passed, then each revision's sign-off, clock report, scan shift and reset simulations, and the views of all four with the chip grid on the base's abstract; and the pin margin report on each revision; a summary of 34 steps in `build/signoff_all/summary.txt` (4 h 35 min in r37, outside CI). A release is rebuilt by the same target on a clean checkout of its commit |
 | `make unit` | the read managers' unit benches at the late-word limits, in CI with `make unit-bad` |
 | `make scan-shift`, `reset-x`, `reset-x-netlist`, `formal`, `queue-formal` | scan shift through every chain, the four-state reset simulation of the RTL and of a routed netlist (`NETLIST=`), the checker proof, the signature queues' proof at a full queue (the RTL reset simulation and both proofs run in CI with their bad inputs) |
 | `make early` | `signoff run --early` on the placed database |
@@ -164,7 +162,7 @@ The test command, which CI runs, is `bash .ci/run` (that is, `make ci`). It runs
 | `make eco1`, `make eco2`, `make eco12` | each late change as an ECO on a copy of the base's final database, finished as the flow variant of its name, judged by `signoff run signoff/scanout_lockstep.toml -D rev=eco1` (or `eco2`, `eco12`). The revision's synthesis keeps the base's netlist of every module whose file the patch leaves alone (`eco/keep_modules.py`). `make eco12` makes `eco1` first and runs eco2's script on a copy of eco1's final database, and its synthesis keeps eco1's netlist of every module that eco2's patch leaves alone |
 | `make -f eco/eco.mk eco-src`, `eco-sim` (`ECO_REV=eco1`, `eco2` or `eco12`) | the late changes' patches applied to a copy of the sources under `build/eco`, and the bench on it. eco12 applies the patches that `eco/eco12/series` names, both revisions' own and a merge of the bench |
 
-Thread counts are pinned, because the placer's and the routers' results change with them: 8 threads up to placement, 7 from the clock tree to the finish and 4 for each ECO (`FLOW_THREADS_PLACE`, `FLOW_THREADS`, `ECO_THREADS`), the counts of the runs that closed each part (r10, r14, r15). At these counts the release runs r18 and r20, from clean checkouts on another machine, gave every database of r14 and r15 again byte for byte, from placement to the finished ECO revisions, and r24 gave the base's databases again and each ECO revision's database of its record run (r22, r23). r32 gave r24's placed database again; r30 and r31 kept no digests of their databases, so r32 is compared with them by its figures, which are equal, and by the layout picture, which is the same file.
+Thread counts are pinned, because the placer's and the routers' results change with them: 8 threads up to placement, 7 from the clock tree to the finish and 4 for each ECO (`FLOW_THREADS_PLACE`, `FLOW_THREADS`, `ECO_THREADS`), the counts of the runs that closed each part (r10, r14, r15). At these counts the release runs r18 and r20, from clean checkouts on another machine, gave every database of r14 and r15 again byte for byte, from placement to the finished ECO revisions, and r24 gave the base's databases again and each ECO revision's database of its record run (r22, r23). r32 gave r24's placed database again; r30 and r31 kept no digests of their databases, so r32 is compared with them by its figures, which are equal, and by the layout picture, which is the same file. r37 gave every database of r34, r35 and r36 again byte for byte.
 
 `build/` holds every generated file and is not committed.
 
