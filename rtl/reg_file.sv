@@ -116,7 +116,8 @@ module reg_file #(
     .data_out (req_sync)
   );
 
-  // no access lands between the enable of path A and its first frame, which takes the set checked at the enable
+  // no access lands between the enable of path A and its first frame, which takes the set checked at the enable;
+  // the sequencer leaves IDLE only on take, in the cycle that loads the command copy, so it performs the access taken
   assign take = (state == IDLE) && req_sync && !(a_enable && first_frame);
 
   // command copy, no reset
@@ -678,7 +679,7 @@ module reg_file #(
     end else begin
       unique case (state)
         IDLE: begin
-          if (req_sync) begin
+          if (take) begin
             core_busy <= 1'b1;
             state     <= ACCESS;
           end
