@@ -335,7 +335,7 @@ Requests that meet
    * - ``CTRL.B_EN`` cleared and set again while path B's read manager is still draining
      - The enable is held until ``B_IDLE`` is set.
    * - An enable taking effect and a register access
-     - The enable takes effect in a cycle in which the core performs no access, so it is checked against the values of the accesses performed before it. From the A enable taking effect until path A's read manager begins its first frame, the core takes no new access, so that frame takes the pending set that was checked.
+     - The enable takes effect in a cycle in which the core performs no access, so it is checked against the values of the accesses performed before it. From the A enable taking effect until path A's read manager begins its first frame, the core takes no new access, so that frame takes the pending set that was checked. An access that arrives in that time waits and is performed once, as written, after the frame has begun.
    * - Register access and ``rst_core_n``
      - While the core is in reset, no access is acknowledged. A request pending then completes after the core leaves reset. This includes an access that the core had taken but not yet acknowledged when the reset was asserted, which is performed again after the reset. An access whose ``reg_ack`` rose before the reset is complete. Its ``reg_ack`` stays high until the manager drops ``reg_req``, and the core does not perform it again.
    * - Register access and ``rst_reg_n``
