@@ -103,7 +103,13 @@ proc global_route_changes { before cells } {
   set nets [take_out_changed_wires [ord::get_db_block] $before]
   set released [release_held_wires [ord::get_db_block] $cells $nets $::env(REPAIR_HELD_HALO)]
   utl::info FLW 976 "eco: [llength $nets] nets routed again, and $released held clock nets that lie over a changed cell or pin"
+  # as in the repair's margin rounds: in eco2's second round after routing on r38's base the
+  # global router took out the wire of clknet_7_6__leaf_clk_core_regs, and the build stopped
+  # with unrouted nets
+  set held_wires [save_held_wires [ord::get_db_block]]
   global_route -end_incremental
+  set restored [restore_held_wires $held_wires]
+  utl::info FLW 813 "eco: [llength $restored] held clock wires that the global router took out are laid back: $restored"
   return [llength $nets]
 }
 
