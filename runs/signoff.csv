@@ -1,35 +1,35 @@
 name,figure,value
 scanout_lockstep-base,bench_check_latency_cycles,14
 scanout_lockstep-base,bench_pixels_per_cycle,2
-scanout_lockstep-base,cell_area_um2,1.40362e+06
+scanout_lockstep-base,cell_area_um2,1.4009e+06
 scanout_lockstep-base,core_area_um2,5.33725e+06
 scanout_lockstep-base,die_area_um2,5.44365e+06
-scanout_lockstep-base,excepted_endpoints,3530
+scanout_lockstep-base,excepted_endpoints,3546
 scanout_lockstep-base,exceptions,16
-scanout_lockstep-base,hold_slack_ns,0.052942
+scanout_lockstep-base,hold_slack_ns,0.052063
 scanout_lockstep-base,max_delays_ns,8.4
 scanout_lockstep-base,period_ns,8.417
-scanout_lockstep-base,power_mw,64.4882
-scanout_lockstep-base,setup_slack_ns,0.2336
-scanout_lockstep-base,synth_cells,53123
-scanout_lockstep-base,timed_endpoints,51893
-scanout_lockstep-base,wire_length_um,4.23933e+06
+scanout_lockstep-base,power_mw,65.3345
+scanout_lockstep-base,setup_slack_ns,0.477225
+scanout_lockstep-base,synth_cells,53141
+scanout_lockstep-base,timed_endpoints,51901
+scanout_lockstep-base,wire_length_um,4.25336e+06
 scanout_lockstep-eco1,bench_check_latency_cycles,14
 scanout_lockstep-eco1,bench_pixels_per_cycle,2
-scanout_lockstep-eco1,cell_area_um2,1.40572e+06
+scanout_lockstep-eco1,cell_area_um2,1.40303e+06
 scanout_lockstep-eco1,core_area_um2,5.33725e+06
 scanout_lockstep-eco1,die_area_um2,5.44365e+06
-scanout_lockstep-eco1,eco_cells_changed,126
-scanout_lockstep-eco1,excepted_endpoints,3546
+scanout_lockstep-eco1,eco_cells_changed,128
+scanout_lockstep-eco1,excepted_endpoints,3568
 scanout_lockstep-eco1,exceptions,16
-scanout_lockstep-eco1,hold_slack_ns,0.051168
+scanout_lockstep-eco1,hold_slack_ns,0.052068
 scanout_lockstep-eco1,max_delays_ns,8.4
 scanout_lockstep-eco1,period_ns,8.417
-scanout_lockstep-eco1,power_mw,64.4059
-scanout_lockstep-eco1,setup_slack_ns,0.226591
-scanout_lockstep-eco1,synth_cells,53396
-scanout_lockstep-eco1,timed_endpoints,51921
-scanout_lockstep-eco1,wire_length_um,4.25161e+06
+scanout_lockstep-eco1,power_mw,65.2519
+scanout_lockstep-eco1,setup_slack_ns,0.477225
+scanout_lockstep-eco1,synth_cells,53414
+scanout_lockstep-eco1,timed_endpoints,51932
+scanout_lockstep-eco1,wire_length_um,4.26486e+06
 scanout_lockstep-eco12,bench_check_latency_cycles,14
 scanout_lockstep-eco12,bench_pixels_per_cycle,2
 scanout_lockstep-eco12,cell_area_um2,1.40739e+06
