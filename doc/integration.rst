@@ -58,35 +58,35 @@ Clocks
      - Typical (ns)
      - Fast (ns)
    * - every ``clk_core`` register (the budgets' reference)
-     - 2.112
-     - 1.383
-     - 0.972
+     - 2.161
+     - 1.424
+     - 1.009
    * - AXI port A
-     - 2.116
-     - 1.390
-     - 0.984
+     - 2.146
+     - 1.418
+     - 1.011
    * - AXI port B
-     - 2.148
-     - 1.413
-     - 1.002
+     - 2.184
+     - 1.441
+     - 1.026
    * - pixel outputs
-     - 2.116
-     - 1.393
-     - 0.990
+     - 2.175
+     - 1.437
+     - 1.026
    * - fault outputs
-     - 2.080
-     - 1.354
-     - 0.944
+     - 2.218
+     - 1.447
+     - 1.014
    * - every ``clk_reg`` register (the budgets' reference)
-     - 1.095
-     - 0.703
-     - 0.475
+     - 1.070
+     - 0.687
+     - 0.466
    * - register port
-     - 1.107
-     - 0.711
-     - 0.480
+     - 1.082
+     - 0.697
+     - 0.473
 
-The figures are mean clock arrivals after the clock pin on sign-off's extraction of the base revision of the mended RTL (run r34), from ``scripts/clock_report.tcl``. Its tree is built by the flow of release 2.0 on the new placement, so the figures differ from release 2.0's (run r26, slow corner: 2.177 ns for every ``clk_core`` register, 2.169, 2.202, 2.221 and 2.204 ns for the four interfaces, 1.114 ns for ``clk_reg`` and 1.112 ns for the register port) by up to 0.12 ns. The ECO revisions change no clock tree cell, and a new flop joins an existing leaf net, so the clock reports of eco1, eco2 and eco12 (runs r35 and r36) give every mean of the table within 1 ps of the base's. Release 2.1 (run r37) built the same databases and gives the same figures.
+The figures are mean clock arrivals after the clock pin on sign-off's extraction of the base revision (run r38), from ``scripts/clock_report.tcl``. The tree is built by the flow of release 2.0 on each new placement, so the figures move with each layout. Release 2.1's (run r34) were 2.112, 2.116, 2.148, 2.116 and 2.080 ns at the slow corner for every ``clk_core`` register and the four interfaces, and 1.095 and 1.107 ns for ``clk_reg`` and the register port, up to 0.14 ns from these. The ECO revisions change no clock tree cell, and a new flop joins an existing leaf net, so the clock reports of eco1, eco2 and eco12 (run r39) give every mean of the table within 1 ps of the base's.
 
 Pins
 ----
@@ -98,7 +98,7 @@ Power
 
 The block's supply pins are its TopMetal1 stripes, 2.2 um wide over the full height of the block, at a pitch of 75.6 um for each net: 37 VDD stripes centred at x = 61.48 um + 75.6 um k and 38 VSS stripes at x = 23.68 um + 75.6 um k. The chip's TopMetal2 grid lands on them, and the block draws nothing on TopMetal2. Static IR drop inside the block is analysed with feed points where the chip's TopMetal2 straps are assumed to cross those stripes. The straps are assumed horizontal, at a pitch of 150 um for each net, with VDD straps at y = 75 um + 150 um k and VSS straps at y = 150 um + 150 um k from the block's origin. A chip grid with a wider pitch must be analysed again. The chip's own drop down to TopMetal2 adds to the block's, so the 2% limit per rail is shared between the two levels. The block takes 0.5% of it (6 mV of the 1.2 V supply) and leaves 1.5% (18 mV) to the chip's grid down to the TopMetal2 straps. Sign-off's static analysis of the block at the feed points above is well inside that share (see the README for the figure of each run).
 
-Sign-off's power on the workload run at the typical corner, for the mended RTL's record runs (r34 for the base, r35 for eco1, r36 for eco2 and eco12), which release 2.1 (run r37) gave again, rounded to 0.01 mW:
+Sign-off's power on the workload run at the typical corner, for the record runs of the current layout (r38 for the base, r39 for eco1, eco2 and eco12), rounded to 0.01 mW:
 
 .. list-table::
    :header-rows: 1
@@ -110,31 +110,31 @@ Sign-off's power on the workload run at the typical corner, for the mended RTL's
      - Logic (mW)
      - SRAM macros (mW)
    * - base
-     - 64.49
-     - 23.13
-     - 34.84
+     - 65.33
+     - 23.97
+     - 34.85
      - 3.65
      - 2.86
    * - eco1
-     - 64.41
-     - 23.08
+     - 65.25
+     - 23.93
      - 34.80
      - 3.66
      - 2.86
    * - eco2
-     - 64.52
-     - 23.14
+     - 65.36
+     - 23.98
      - 34.86
      - 3.66
      - 2.86
    * - eco12
-     - 64.44
-     - 23.10
+     - 65.28
+     - 23.94
      - 34.81
      - 3.67
      - 2.86
 
-Release 2.0's base drew 65.83 mW, 24.35 mW of it in the clock network (run r30), and release 1.1's 82.17 mW, 40.60 mW of it in the clock network. The workload is the bench's ``workload`` run, whose clock gates are rarely enabled, so a chip whose traffic enables them more often draws more.
+Release 2.1's base drew 64.49 mW, 23.13 mW of it in the clock network (run r34), release 2.0's 65.83 mW, 24.35 mW of it in the clock network (run r30), and release 1.1's 82.17 mW, 40.60 mW of it in the clock network. The workload is the bench's ``workload`` run, whose clock gates are rarely enabled, so a chip whose traffic enables them more often draws more.
 
 The abstract carries the stripes as the ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) pins on TopMetal1, with the rectangles of the block's special wiring. TopMetal1 is obstructed everywhere else, with a gap of the layer's minimum spacing (1.64 um) on either side of each stripe, so that a via landing on a stripe keeps its spacing to the obstruction. Metal1 to Metal5 are obstructed over the whole block. ``make top-grid`` places the abstract in a small top, builds the straps above with pdngen, and fails unless every crossing of a strap and a stripe of the same net gets a via on the stripe that keeps that spacing to the obstruction. The base revision's abstract has all 481 VDD and 456 VSS crossings connected (run r21).
 
@@ -163,7 +163,7 @@ Hand-off views
    * - ``scanout_lockstep_pins.csv``
      - every pin with its direction, layer, edge and position
 
-``make top-grid`` checks an abstract against the chip's straps (``TOP_GRID_LEF`` selects the file, ``build/views/base/scanout_lockstep.lef`` by default). The views of releases 1.1 (run r24), 2.0 (run r32) and 2.1 (run r37) pass it. Those of release 1.0 (run r20) obstruct the whole of TopMetal1, the stripes included, and fail it.
+``make top-grid`` checks an abstract against the chip's straps (``TOP_GRID_LEF`` selects the file, ``build/views/base/scanout_lockstep.lef`` by default). The views of releases 1.1 (run r24), 2.0 (run r32) and 2.1 (run r37) and of run r38 pass it. Those of release 1.0 (run r20) obstruct the whole of TopMetal1, the stripes included, and fail it.
 
 The timing models are written from the functional constraints without their driving cell on the inputs, because a model would otherwise count that cell's delay into every arc. The chip's own constraints drive the clock and data pins from their real sources. No chip-level timing has been run on the views.
 

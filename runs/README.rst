@@ -413,5 +413,25 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - four times SIGNOFF PASS (29, 31, 31, 31 passed); 34 of 34 steps
      - the databases of r34, r35 and r36 byte for byte
      - :doc:`r37_release`
+   * - r38
+     - d900362
+     - access sequencer mended, bench test added; the base from an empty build in a fresh clone, ``make final``, then ``make signoff SIGNOFF_ARGS=--record``
+     - +0.477, sign-off
+     - 0
+     - +0.052, sign-off
+     - 0
+     - SIGNOFF PASS (28 passed); eco2's first build stopped with a held clock net open
+     - clock skew 0.538 ns at slow
+     - :doc:`r38_access_sequencer`
+   * - r39
+     - 67b8088
+     - eco1, eco2 and eco12 on r38 with held clock wires laid back in the ECO rounds, within ``make signoff SIGNOFF_ARGS=--record``
+     - +0.477 (eco1), +0.478 (eco2), +0.475 (eco12), sign-off
+     - 0
+     - +0.052 (each), sign-off
+     - 0
+     - three times SIGNOFF PASS (30 passed each); eco2's first build at d900362 stopped with a held clock net open
+     - eco_cells_changed 128, 46 and 43
+     - :doc:`r39_eco_on_r38`
 
 The sign-off tool's own figures of each full run are in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -32,33 +32,33 @@ scanout_lockstep-eco1,timed_endpoints,51932
 scanout_lockstep-eco1,wire_length_um,4.26486e+06
 scanout_lockstep-eco12,bench_check_latency_cycles,14
 scanout_lockstep-eco12,bench_pixels_per_cycle,2
-scanout_lockstep-eco12,cell_area_um2,1.40739e+06
+scanout_lockstep-eco12,cell_area_um2,1.40418e+06
 scanout_lockstep-eco12,core_area_um2,5.33725e+06
 scanout_lockstep-eco12,die_area_um2,5.44365e+06
-scanout_lockstep-eco12,eco_cells_changed,49
-scanout_lockstep-eco12,excepted_endpoints,3552
+scanout_lockstep-eco12,eco_cells_changed,43
+scanout_lockstep-eco12,excepted_endpoints,3574
 scanout_lockstep-eco12,exceptions,16
-scanout_lockstep-eco12,hold_slack_ns,0.051153
+scanout_lockstep-eco12,hold_slack_ns,0.052064
 scanout_lockstep-eco12,max_delays_ns,8.4
 scanout_lockstep-eco12,period_ns,8.417
-scanout_lockstep-eco12,power_mw,64.437
-scanout_lockstep-eco12,setup_slack_ns,0.223896
-scanout_lockstep-eco12,synth_cells,53424
-scanout_lockstep-eco12,timed_endpoints,51939
-scanout_lockstep-eco12,wire_length_um,4.26597e+06
+scanout_lockstep-eco12,power_mw,65.2786
+scanout_lockstep-eco12,setup_slack_ns,0.475215
+scanout_lockstep-eco12,synth_cells,53431
+scanout_lockstep-eco12,timed_endpoints,51950
+scanout_lockstep-eco12,wire_length_um,4.27724e+06
 scanout_lockstep-eco2,bench_check_latency_cycles,14
 scanout_lockstep-eco2,bench_pixels_per_cycle,2
-scanout_lockstep-eco2,cell_area_um2,1.40526e+06
+scanout_lockstep-eco2,cell_area_um2,1.40213e+06
 scanout_lockstep-eco2,core_area_um2,5.33725e+06
 scanout_lockstep-eco2,die_area_um2,5.44365e+06
-scanout_lockstep-eco2,eco_cells_changed,48
-scanout_lockstep-eco2,excepted_endpoints,3536
+scanout_lockstep-eco2,eco_cells_changed,46
+scanout_lockstep-eco2,excepted_endpoints,3566
 scanout_lockstep-eco2,exceptions,16
-scanout_lockstep-eco2,hold_slack_ns,0.052928
+scanout_lockstep-eco2,hold_slack_ns,0.052075
 scanout_lockstep-eco2,max_delays_ns,8.4
 scanout_lockstep-eco2,period_ns,8.417
-scanout_lockstep-eco2,power_mw,64.5182
-scanout_lockstep-eco2,setup_slack_ns,0.233146
-scanout_lockstep-eco2,synth_cells,53151
-scanout_lockstep-eco2,timed_endpoints,51911
-scanout_lockstep-eco2,wire_length_um,4.25312e+06
+scanout_lockstep-eco2,power_mw,65.3564
+scanout_lockstep-eco2,setup_slack_ns,0.477765
+scanout_lockstep-eco2,synth_cells,53158
+scanout_lockstep-eco2,timed_endpoints,51926
+scanout_lockstep-eco2,wire_length_um,4.26577e+06
