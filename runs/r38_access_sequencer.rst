@@ -1,5 +1,5 @@
 r38: the access sequencer mended, base revision laid out again and signed off
-============================================================================
+=============================================================================
 
 Release 2.1 lost a register access that reached the core while a held ``CTRL.A_EN`` took effect. ``take``, the enable of ``reg_file``'s command copy, is held off from the enable taking effect until path A's read manager begins its first frame, but the access sequencer left ``IDLE`` on the synchronised request alone. An access whose request was synchronised in those three cycles was never loaded into the command copy. The sequencer performed the previous access again in its place and acknowledged it, so a write was lost, a read returned another register's value, and the previous access, which could be a write, was performed twice. The sequencer now leaves ``IDLE`` only on ``take`` (commit 1519fc9), so it performs exactly the access that the command copy holds. eco1's and eco2's patches leave the sequencer alone and apply to the mended file with offsets only.
 
