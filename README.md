@@ -134,6 +134,7 @@ These were found by bench probes, unit benches, flow runs and reasoning, and are
 - A read manager that begins a frame in the same cycle in which its lanes start it counts as late and drops that frame. No bench run reaches this cycle.
 - The clock tree of r38 is built by the same flow as release 2.1's, and on r38's placement its skew at the slow corner is 0.538 ns, 12 ps inside the 0.55 ns target (limit 0.6 ns), against 0.394 ns in release 2.1, with an insertion of 2.506 ns against the 2.54 ns bound of the clock report (latest register `u_fetch_b/base_read_data[7]`). The cause was not studied, and nothing was changed for it. The setup margin is +0.477 ns on the base, and release 2.1's worst path, from `u_checker/b_data[31]` across the die to the fault log's clock gate, is no longer the worst.
 - The ECO scripts' sizing at global route can string buffers in series on a net with one load. In eco2 and eco12, `u_reg_file/eco2_clear_inverse` (a `nand4_1`, which has no larger drive) drives one load, `eco2_flag_next`, over a long wire. Each time its net missed the global route's slew margin, `buffer_eco_cell` (`flow/eco_common.tcl`) put a new buffer at the middle of its loads, which is beside the previous buffer, so the routed revisions hold twelve buffers in series there (`eco2_buffer_0` to `_11` in eco2), while the long wire stays on the `nand4_1`. In r39 the rounds took the estimated setup of eco2's own paths at the slow corner from +0.035 ns before them to -0.119 ns after the third (+0.611 and +0.146 ns after the first two), and left 18 cells outside the global route's margins (FLW-0914). After routing, the ECO's own paths have +0.745 ns (eco2) and +0.683 ns (eco12), and sign-off passes (read from the build's lines). The buffer should go between the driver and its loads, and a cell should not be buffered again behind its own buffer. The script was not changed for it.
+- The `short` run's register accesses around a held enable taking effect reach 31 of the 32 offsets of the access period, because the register requests fall on `clk_reg` edges. The three offsets at which release 2.1 lost an access are met in nine of its 92 rounds (r38).
 - A long stall inside one frame that stays under the late-word limit can leave the read manager still fetching at the next frame start, which then drops that whole frame.
 - The late-word limits (65,535 words in path A, 2,047 in path B) are reached only by the read managers' unit benches (`make unit`, `tb/unit/`), which show both limits exactly and the resynchronisation one word beyond them. The project bench does not reach them.
 - The stopped-path fault for a trailing path that stops writing records cannot be reached from the pins. It is covered by a proof on the checker alone, not by the bench. Likewise a record that reaches a full queue in the very cycle of the checker's pop is covered only by the queue proof, because the checker reads path A's queue only after path B's record is stored.
